@@ -11,11 +11,16 @@ NUM_CORES ?= 8
 # this list itself, so it must be given on the command line.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-         WORK_HOME=$(abspath $(WORK)) \
-         NUM_CORES=$(NUM_CORES) \
-         DONT_USE_CELLS='$(DONT_USE_CELLS)'
+# Detailed routing runs alone and takes most of the flow's time, so it gets
+# more threads. Both counts are fixed, since results repeat only at a fixed
+# thread count.
+ROUTE_CORES ?= 12
+
+ORFS_BASE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+              DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+              WORK_HOME=$(abspath $(WORK)) \
+              DONT_USE_CELLS='$(DONT_USE_CELLS)'
+ORFS       = $(ORFS_BASE) NUM_CORES=$(NUM_CORES)
 
 RESULTS = $(WORK)/results/asap7/lnk_top/base
 SOURCES = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(wildcard rtl/*.sv))
@@ -23,9 +28,10 @@ SOURCES = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(wildcard rtl/*.sv))
 FLOORPLAN_HOOKS = flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_HOOKS     = flow/pins.tcl flow/scan_stitch.tcl
 CTS_HOOKS       = flow/pre_cts.tcl flow/macro_clocks.tcl flow/post_cts.tcl
+GRT_HOOKS       = flow/grt_layers.tcl
 FINAL_HOOKS     = flow/final_rc.tcl flow/final_report.tcl flow/macro_hold.tcl
 
-.PHONY: FORCE all synth floorplan global-place place cts grt route final gds signoff ci-flow ci clean-flow
+.PHONY: FORCE all synth floorplan global-place place cts grt route final gds views power-sources signoff ci-flow ci clean-flow
 
 all: gds
 
@@ -54,6 +60,7 @@ INPUTS_synth     = $(SOURCES) constraints/lnk_top_func.sdc flow/config.mk
 INPUTS_floorplan = $(FLOORPLAN_HOOKS)
 INPUTS_place     = $(PLACE_HOOKS)
 INPUTS_cts       = $(CTS_HOOKS)
+INPUTS_grt       = $(GRT_HOOKS)
 INPUTS_final     = $(FINAL_HOOKS)
 
 synth: $(RESULTS)/1_synth.odb
@@ -83,11 +90,12 @@ gds: $(RESULTS)/6_final.gds
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sum
 	$(ORFS) do-cts
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sum
 	$(ORFS) do-5_1_grt
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_BASE) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
 	$(ORFS) do-finish
@@ -97,6 +105,36 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 
 clean-flow:
 	rm -rf $(WORK)
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Each corner's timing view is written in a session of its own, because with
+# both corners loaded the fast view takes the slow clock-to-output.
+VIEWS = $(WORK)/views
+
+views: $(RESULTS)/6_final.gds
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	@mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/lnk_top.gds
+	cp $(RESULTS)/lnk_top.lef $(VIEWS)/lnk_top.lef
+	cp $(RESULTS)/lnk_top_slow.lib $(RESULTS)/lnk_top_fast.lib $(VIEWS)/
+	cp $(RESULTS)/6_final.v $(VIEWS)/lnk_top.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/lnk_top.spef
+	cp $(RESULTS)/6_final.sdc $(VIEWS)/lnk_top.sdc
+	@ls -l $(VIEWS)
+
+# ============================================================================
+# Supply feed points
+# ============================================================================
+
+# The bump array's feed points on the M9 straps, for sign-off's drop analysis.
+# The output is committed, and is rebuilt only when the grid changes.
+power-sources: $(RESULTS)/2_floorplan.odb
+	env ODB_FILE=$(RESULTS)/2_floorplan.odb OUTPUT_FILE=signoff/lnk_top.power.toml \
+	  openroad -exit -no_splash scripts/power_sources.tcl
 
 # ============================================================================
 # Sign-off

@@ -66,8 +66,15 @@ foreach macro {fakeram_256x128 fakeregfile_64x64} {
 
 source /opt/signoff/sdc.tcl
 
+# The PHY gives its data window at the lane clock pin. Sign-off counts the
+# budget from the mean register arrival, which hides a hold miss behind a
+# late lane tree, so the flow repairs against the pin instead.
 foreach lane $lanes {
-  set lane_clock [at_mean_arrival rx_clk$lane]
+  if {[info exists ::env(SIGNOFF_MODE)]} {
+    set lane_clock [at_mean_arrival rx_clk$lane]
+  } else {
+    set lane_clock [list -clock rx_clk$lane]
+  }
   set lane_inputs [get_ports [list phy_rx_data${lane}\[*\] phy_rx_ctl$lane]]
   set_input_delay {*}$lane_clock -max 400 $lane_inputs
   set_input_delay {*}$lane_clock -min 40  $lane_inputs

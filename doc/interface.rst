@@ -54,6 +54,10 @@ Port               Dir    Width  Clock     Description
 ``phy_tx_ctlN``    out    1      core_clk  Control flag of the transmitted word, from a flop
 ================== ====== ====== ========= ==================================================
 
+A received word may change 40 ps after the rising edge of ``rx_clkN`` at the
+block's pin and is stable 400 ps after it. The block meets hold against that
+pin edge, so the delay of its lane clock tree is covered inside the block.
+
 2.3 Fabric
 ----------
 

@@ -687,5 +687,56 @@ M9       1.600 um   10.8 um    vertical
 ======== ========== ========== ==========
 
 The estimated static drop on this grid is 2.97%, against the limit of 3% per
-rail. The figure rests on an assumed activity and is an estimate until the
-routed design is analysed with the workload's activity.
+rail, with the supply fed over every M9 strap. That figure rests on an
+assumed activity.
+
+13.5 Supply feed points
+-----------------------
+
+The block sits under the accelerator's bump array, and its supply enters only
+at the bumps above it, not over the whole M9 mesh. The array has a 40 um
+pitch, with VDD and VSS in a checkerboard starting half a pitch in from the
+die's lower left corner, so that bumps of one rail stand 80 um apart along a
+row and 57 um apart on the diagonal. Each bump is a 16 um pad over the M9
+straps of its own net, and each such strap is fed at the pad's two edges and
+at its centre line. The die carries 10 bumps of each rail. The sign-off
+feed points are generated from the floorplan database by
+``scripts/power_sources.tcl`` (``make power-sources``) into
+``signoff/lnk_top.power.toml``.
+
+13.6 Clock trees
+----------------
+
+The core_clk tree starts at the pin in the middle of the north edge and must
+reach the lane read sides on the south edge, about 240 um of Manhattan
+distance away, within 350 ps at the slow corner and with at most 80 ps of
+skew. The platform estimates clock wires at 51 ohm/um, which would put about
+480 ps into such a tree. The tree is therefore built from
+``BUFx12_ASAP7_75t_L`` alone, routed on M4 to M7 and estimated with the
+resistance of M5 (about 19 ohm/um), which gives each buffer stage roughly
+60 um of reach at the slow corner. Each lane clock tree is built from its own
+pin in the lane's pin group and stays within the lane's part of the south
+band, 464 registers a lane.
+
+The 73 register clock gates are sinks of the core_clk tree, and the tree
+builder balances the gated branches against the ungated ones. The gates sit
+ahead of their registers in the tree, so a gate enable has less than a full
+period, by the delay of the branch below the gate.
+
+The macro clock pins are kept off the register tree's balancing. Each macro
+clock gate is taken off the tree before it is built, upsized to
+``ICGx4_ASAP7_75t_L`` for the 25 fF of the macro clock pin, and hung after
+the build on the tree net whose arrival is about 50 ps ahead of the mean
+clock arrival of the registers that feed the macro, through a ``BUFx12`` of
+its own at that net's driver. The macro then samples its inputs before they
+change, which covers most of its hold time without buffers on every pin.
+
+13.7 Routing
+------------
+
+Signals are routed on M2 to M7 and the clock on M4 to M7. Global routing
+reserves half of M2 and 40% of M3 for pin access and end-of-line spacing,
+a quarter of M4, and a tenth of M5 to M7, which moves long connections to
+the upper layers. With the stock reservation of a quarter on every layer,
+global routing filled M2 and M3 to about 47% while M5 to M7 stayed under
+18%, and the detailed router spent its first passes on M2 and M3.

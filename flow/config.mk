@@ -69,8 +69,11 @@ export PDN_TCL              = $(LNK_FLOW_DIR)/pdn.tcl
 # Placement
 # ============================================================================
 
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LNK_FLOW_DIR)/scan_stitch.tcl
-export PRE_IO_PLACEMENT_TCL          = $(LNK_FLOW_DIR)/pins.tcl
+# Chains are stitched once the pins are placed and the cells have their final
+# global positions: stitched before IO placement, the same chains took about
+# 60% more wire (48 against 30 mm)
+export POST_GLOBAL_PLACE_TCL = $(LNK_FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL  = $(LNK_FLOW_DIR)/pins.tcl
 
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
@@ -97,6 +100,7 @@ export HOLD_SLACK_MARGIN      = 10
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(LNK_FLOW_DIR)/grt_layers.tcl
 export PRE_FINAL_REPORT_TCL  = $(LNK_FLOW_DIR)/final_rc.tcl
 export POST_FINAL_REPORT_TCL = $(LNK_FLOW_DIR)/final_report.tcl
 export SKIP_REPORT_METRICS   = 0

@@ -33,9 +33,9 @@ LATENCY_RUNS  = +test=latency,+seed=1 +test=latency,+seed=2 +test=latency,+seed=
 
 OPENROAD_CHECK = openroad -exit -no_splash -threads $(CHECK_JOBS)
 
-.PHONY: checks check-four-state check-latency check-vt check-clocks check-gray check-faults
+.PHONY: checks check-four-state check-latency check-vt check-clocks check-gray check-phy-rx check-faults
 
-checks: check-four-state check-latency check-vt check-clocks check-gray
+checks: check-four-state check-latency check-vt check-clocks check-gray check-phy-rx
 
 # ============================================================================
 # Simulation
@@ -72,6 +72,16 @@ check-clocks:
 	for corner in $(CHECK_CORNERS); do \
 	  env CORNER=$$corner INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
 	    $(CLOCK_REPORT) || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
+PHY_RX_CHECK = env ODB_FILE=$(CHECK_ODB) SDC_FILE=$(CHECK_SDC) SPEF_DIR=$(CHECK_SPEF_DIR) \
+               $(OPENROAD_CHECK) scripts/phy_rx_pin_check.tcl
+
+check-phy-rx:
+	@failed=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  env CORNER=$$corner $(PHY_RX_CHECK) || failed=$$((failed + 1)); \
 	done; \
 	test $$failed -eq 0
 
@@ -114,6 +124,8 @@ check-faults: $(LATENCY_BENCH)
 	  env ODB_FILE=$(CHECK_VT_ODB) SLVT_LIMIT_PCT=5 $(OPENROAD_CHECK) scripts/vt_mix.tcl,^FAIL  SLVT share)
 	$(call expect_failure,clock_low_insertion,\
 	  env CORNER=fast INSERTION_LIMIT_PS=100 SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) $(CLOCK_REPORT),MISS)
+	$(call expect_failure,phy_rx_early_data,\
+	  env CORNER=fast PHY_RX_MIN_PS=-300 $(PHY_RX_CHECK),^FAIL  PHY receive)
 	$(call expect_failure,gray_low_skew,\
 	  env CORNER=fast DELAY_LIMIT_PS=$(GRAY_DELAY_LIMIT_PS) SKEW_LIMIT_PS=2 \
 	  REPORT_FILE=$(FAULT_DIR)/gray_low_skew.rpt $(GRAY_REPORT),MISS)

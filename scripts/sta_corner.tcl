@@ -47,8 +47,11 @@ if {$spef_dir ne "" && [file exists $spef_file]} {
   set parasitics "estimated from placement"
 }
 
-# The SDC is read as sign-off reads it, with the tree built
-set ::env(SIGNOFF_MODE)   func
+# The SDC is read as sign-off reads it, with the tree built, or as the flow
+# reads it where FLOW_SDC is 1
+if {![info exists ::env(FLOW_SDC)] || $::env(FLOW_SDC) != 1} {
+  set ::env(SIGNOFF_MODE) func
+}
 set ::env(SIGNOFF_CORNER) $process
 set ::clock_tree_built 1
 read_sdc $sdc_file
