@@ -29,6 +29,7 @@ FLOORPLAN_HOOKS = flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap
 PLACE_HOOKS     = flow/pins.tcl flow/scan_stitch.tcl
 CTS_HOOKS       = flow/pre_cts.tcl flow/macro_clocks.tcl flow/post_cts.tcl
 GRT_HOOKS       = flow/grt_layers.tcl
+ECO_HOOKS       = flow/eco.tcl
 FINAL_HOOKS     = flow/final_rc.tcl flow/final_report.tcl flow/macro_hold.tcl
 
 .PHONY: FORCE all synth floorplan global-place place cts grt route final gds views power-sources signoff ci-flow ci clean-flow
@@ -61,6 +62,7 @@ INPUTS_floorplan = $(FLOORPLAN_HOOKS)
 INPUTS_place     = $(PLACE_HOOKS)
 INPUTS_cts       = $(CTS_HOOKS)
 INPUTS_grt       = $(GRT_HOOKS)
+INPUTS_eco       = $(ECO_HOOKS)
 INPUTS_final     = $(FINAL_HOOKS)
 
 synth: $(RESULTS)/1_synth.odb
@@ -93,8 +95,14 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sum
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sum
 	$(ORFS) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+# The detailed route is kept apart, so that a change of the ECO script
+# restarts from the routed database
+$(RESULTS)/5_2_route_drt.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS_BASE) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	mv $(RESULTS)/5_2_route.odb $@
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_drt.odb $(STAMPS)/eco.sum
+	$(ORFS_BASE) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sum

@@ -11,6 +11,13 @@ set ::clock_tree_built 1
 read_sdc $::env(LNK_FUNC_SDC)
 estimate_parasitics -placement
 
+# The platform bars every *xp* cell, the HB delay cells among them, so hold
+# repair strings BUFx2 cells of about 11 ps each. Run 09's first attempt used
+# up the repair's buffer allowance (13,212 buffers, 20% of the cells) with
+# hold still 30 ps short. The delay cells give several times the delay for
+# one cell.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+
 repair_timing_helper
 
 detailed_placement

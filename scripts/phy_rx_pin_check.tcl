@@ -28,23 +28,27 @@ puts "PHY receive inputs against their lane clock pin (ps)"
 puts [format "%-5s %6s %9s %9s %9s %9s  %s" lane inputs setup hold "tree min" "tree max" verdict]
 foreach lane $lanes {
   set inputs [get_ports [list phy_rx_data${lane}\[*\] phy_rx_ctl$lane]]
+  # A new path search frees the path ends of the last one
   set setup_path [lindex [find_timing_paths -from $inputs -path_delay max] 0]
-  set hold_path  [lindex [find_timing_paths -from $inputs -path_delay min] 0]
-  if {$setup_path eq "" || $hold_path eq ""} {
+  set setup [expr {$setup_path eq "" ? "" : [get_property $setup_path slack]}]
+  set hold_path [lindex [find_timing_paths -from $inputs -path_delay min] 0]
+  set hold [expr {$hold_path eq "" ? "" : [get_property $hold_path slack]}]
+  if {$setup eq "" || $hold eq ""} {
     puts [format "%-5s %6d  no timed path, MISS" $lane [llength $inputs]]
     incr misses
     continue
   }
-  set setup [sta::time_sta_ui [$setup_path slack]]
-  set hold  [sta::time_sta_ui [$hold_path slack]]
 
-  # The lane tree as the first registers see it
+  # The lane tree at its register clock pins
   set arrivals {}
-  foreach path [find_timing_paths -from $inputs -path_delay min -group_path_count 1000 -endpoint_path_count 1] {
-    lappend arrivals [sta::time_sta_ui [$path target_clk_delay]]
+  foreach pin [all_registers -clock rx_clk$lane -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals $arrival
+    }
   }
-  set tree_min [format %.1f [tcl::mathfunc::min {*}$arrivals]]
-  set tree_max [format %.1f [tcl::mathfunc::max {*}$arrivals]]
+  set tree_min [expr {[llength $arrivals] ? [format %.1f [tcl::mathfunc::min {*}$arrivals]] : "--"}]
+  set tree_max [expr {[llength $arrivals] ? [format %.1f [tcl::mathfunc::max {*}$arrivals]] : "--"}]
 
   set verdict ok
   if {$setup < 0 || $hold < 0} {
