@@ -61,9 +61,10 @@ S1    high       A core reset at one end leaves headers paired with the   Fixed 
                  wrong carriers at the other, because the end that was    acknowledge 0 in ``UP``) drops ``fab_link_up`` and empties   message model (carrier pairing)
                  not reset keeps its traffic.                             every queue and buffer at the end that was not reset
                                                                           (specification sections 5.2 and 8).
-S2    high       PHY receive hold is signed off from the mean register    Open. The pin-referenced check of ``phy_rx_*`` at both       own timing script (not yet written)
-                 clock arrival, so a late lane clock tree hides a hold    corners needs the clock tree, which is not built yet.
-                 failure against the lane clock pin.
+S2    high       PHY receive hold is signed off from the mean register    Fixed in the flow. Its SDC gives the PHY window at the lane  own check ``make check-phy-rx`` at both corners
+                 clock arrival, so a late lane clock tree hides a hold    clock pin, so hold repair adds the lane tree's delay to each (``scripts/phy_rx_pin_check.tcl``); run 09
+                 failure against the lane clock pin.                      receive input. Sign-off keeps the budget from the mean
+                                                                          arrival (interface section 2.2).
 S3    high       A late copy of a repeated Init restarts a link that is   Fixed in the specification. Init carries an acknowledge bit, message model; bench run ``far_restart``
                  already carrying traffic.                                and an Init with acknowledge 1 is ignored in ``UP``
                                                                           (specification section 5.2).

@@ -523,7 +523,8 @@ In the shift mode ``test_mode`` and ``scan_en`` are high and every clock runs
 at 100 MHz. ``test_mode`` bypasses each reset synchronizer with its raw reset
 input, and ``scan_en`` enables every clock gate. All flip-flops except the 20
 reset synchronizer flops are on 16 scan chains, ``scan_in[i]`` to
-``scan_out[i]``. The chains are inserted after synthesis. In the RTL,
+``scan_out[i]``. The chains are inserted after synthesis, and stitched by
+location once the cells are globally placed and the pins fixed. In the RTL,
 ``scan_out`` is low.
 
 12 Budgets
@@ -740,3 +741,18 @@ a quarter of M4, and a tenth of M5 to M7, which moves long connections to
 the upper layers. With the stock reservation of a quarter on every layer,
 global routing filled M2 and M3 to about 47% while M5 to M7 stayed under
 18%, and the detailed router spent its first passes on M2 and M3.
+
+13.8 Timing repair
+------------------
+
+Timing is repaired with no setup margin and a hold margin of 10 ps, at the
+slow corner for setup and the fast one for hold, from placement on. The
+port budgets count from the built tree, so the constraints are read again
+once the tree exists and the repair runs there. The flow leaves ``scan_en``
+free in the functional mode, so that hold repair also covers the shift paths
+from each flop to the next one on its chain. Those paths have no logic and
+account for nearly all of the hold buffers, about one for each of 8,800
+endpoints. The platform bars its HB delay cells, which repair would
+otherwise use for hold, so the hook after the tree frees them for that
+repair. A remaining violation on the routed database is repaired by the ECO
+stage (``flow/eco.tcl``), which reroutes only the nets that it touched.
