@@ -156,6 +156,7 @@ signoff:
 	$(MAKE) --no-print-directory clean-flow
 	@failed=0; \
 	for step in "$(MAKE) --no-print-directory gds" \
+	            "$(MAKE) --no-print-directory views" \
 	            "$(SIGNOFF) -j $(NUM_CORES)" \
 	            "env ODB_FILE=$(RESULTS)/6_final.odb FLOW_CONFIG=flow/config.mk REQUIRE_CHAINS=1 openroad -exit -no_splash scripts/check_floorplan.tcl" \
 	            "python3 scripts/scan_shift_sim.py --odb $(RESULTS)/6_final.odb --chains $(REPORTS)/scan_chains.rpt" \
