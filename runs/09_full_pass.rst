@@ -1,12 +1,12 @@
-==================================
-Run 09: First Full Pass to GDS
-==================================
+=========================================
+Run 09: Full Pass Into Detailed Routing
+=========================================
 
 1 Purpose
 =========
 
 The RTL of commit ``09085d5``, unchanged since run 07, was built from
-synthesis to the GDS on a new build folder. Four changes were made before
+synthesis toward the GDS on a new build folder. Four changes were made before
 the run, each from a finding of runs 07 and 08:
 
 - The scan chains are stitched after global placement, once the pins are
@@ -84,13 +84,14 @@ mean of 339.2 ps. The PHY receive check from the lane clock pin
 ==============
 
 Global routing had no overflow. The reservation moved demand off M2 and M3,
-as listed below against run 07.
+as listed below against run 07, whose demand is derived from its usage and
+the stock reservation.
 
 ====== ================= ================= =================
 Layer  Run 07 demand     Run 09 demand     Run 09 usage
 ====== ================= ================= =================
-M2     264,800           179,715           51.9%
-M3     334,500           267,141           47.4%
+M2     about 264,800     179,715           51.9%
+M3     about 334,500     267,141           47.4%
 M4     --                192,378           33.5%
 M5     --                126,977           19.3%
 M6     --                83,044            17.2%
@@ -102,3 +103,71 @@ Repair on the global route found 4 setup and 249 hold endpoints, inserted
 ``scan_en`` to a clock gate's test enable, which only the flow times in the
 functional mode, with a bound of 1,000 ps. Sign-off holds ``scan_en`` at 0
 in that mode and times it at 100 MHz in the shift mode.
+
+The same database timed as sign-off reads the SDC, with ``scan_en`` held at
+0 and wires estimated from placement, gave +3.0 ps of setup slack at the
+slow corner and +9.4 ps of hold slack at the fast one.
+
+6 Detailed route
+================
+
+Detailed routing ran on 12 threads with the stock settings. The passes are
+listed below against run 08.
+
+=========== ================ ================ ================ ================
+Pass        Run 08 markers   Run 08 time      Run 09 markers   Run 09 time
+=========== ================ ================ ================ ================
+0           33,802           44 min (8 thr.)  25,771           56 min
+1           5,811            about 55 min     3,319            71 min
+2           --               --               2,413            57 min
+=========== ================ ================ ================ ================
+
+The first pass put 94,561 um of wire on M2 and 163,548 um on M3, against
+117,595 and 200,343 um in run 08. Its markers were still mostly on M2 and
+M3:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4
+   EOL                  0      0    871      0    146      0    206
+   Metal Spacing       13      0    490      0   1969      0    660
+   Recheck             30      0   5766      0   3551      0    855
+   Short                0      1   1437     50    563     37    366
+   eolKeepOut           0      0   5853      0    559      0    824
+
+After the third pass the markers were fewer but of the same kinds, with
+spacing on M3, end-of-line keep-out on M2 and cut spacing on V3 and V4:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0     58      0     40      0
+   EOL                  0    101      0     27      0     14      0      2
+   Metal Spacing        3     21      0    550      0     66      0     17
+   Recheck             14    339      0    240      0     37      0      1
+   Short                0     46      1     81      0     23      0      1
+   eolKeepOut           0    525      0    112      0     73      0      9
+
+The first pass took 9 h 45 min of processor time on 12 threads, against
+5 h 45 min on 8 threads in run 08, so the extra threads went into more work
+rather than a shorter pass. Each pass takes about an hour, while 'signoff
+help', section closing, gives about 50 minutes for the whole detailed route
+of a flat ASAP7 block of 59,000 cells on 8 cores. The power grid is the likeliest cause. Its M5 straps stand at 2.7 um,
+half the stock pitch (run 05), so every M2 rail has a via stack up to M5
+every 2.7 um, about 36,000 stacks (526 rails of about 68 each), each with
+landing pads on M3 and M4 next to cell pins. Widening that pitch again and carrying the drop on M6 to M9
+was not tried.
+
+7 Not checked
+=============
+
+The detailed route was in its fourth pass when this record was written, and
+it is not known whether it would have ended clean. The ECO stage,
+fill, the final database, the GDS, the hand-off views and the full sign-off
+run were therefore not reached. The routed timing, the clock figures on extracted
+parasitics, the Gray pointer bus report, the scan shift simulation and the
+floorplan check on the routed database were not run. The sign-off checks of
+the function group pass on the RTL (``signoff run --only
+lock,design,bench,coverage,mutants --record``), and size, structure, equiv,
+crossings and gatesim pass on the global-routed netlist, while rtl fails
+there (``signoff/pending``).
