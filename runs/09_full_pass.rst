@@ -170,4 +170,7 @@ floorplan check on the routed database were not run. The sign-off checks of
 the function group pass on the RTL (``signoff run --only
 lock,design,bench,coverage,mutants --record``), and size, structure, equiv,
 crossings and gatesim pass on the global-routed netlist, while rtl fails
-there (``signoff/pending``).
+there (``signoff/pending``). In that check, the RTL registers that drive a
+module output directly carry the top level's wire name without their
+module (``flit_seq`` in place of ``u_tx_select.flit_seq``), which may keep
+them from their netlist partners. That was not confirmed.
