@@ -98,3 +98,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_halfflit_rate_permille"   # payload half-flits per 1,000 core cycles, lesser direction, workload run
 min = 930
+
+[[goal]]
+figure = "die_area_um2"                   # outline at RTL freeze: 53% starting utilization of the scan-inserted netlist
+max = 29700                               # (9,145 um2 cells + 1,100 um2 scan flop swap + 4,682 um2 macros) / 0.53, 1.3:1, 2 um margin: about 29,620 um2
