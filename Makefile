@@ -14,13 +14,11 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 # Detailed routing runs alone and takes most of the flow's time, so it gets
 # more threads. Both counts are fixed, since results repeat only at a fixed
 # thread count.
-ROUTE_CORES ?= 12
+ROUTE_CORES ?= 10
 
-# Each of the router's first passes takes 45 to 60 minutes on this block, so
-# they are capped. The router counts from 0 and stops after the pass of this
-# number, so 1 gives two passes, and the faults left are listed at sign-off.
-ROUTE_ITERATIONS ?= 1
-ECO_ROUTE_ITERATIONS ?= 0
+# The router runs to convergence, up to its own limit of 64 passes
+ROUTE_ITERATIONS ?= 64
+ECO_ROUTE_ITERATIONS ?= 64
 
 ORFS_BASE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
               DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -33,7 +31,8 @@ SOURCES = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(wildcard rtl/*.sv))
 
 FLOORPLAN_HOOKS = flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_HOOKS     = flow/pins.tcl flow/scan_stitch.tcl
-CTS_HOOKS       = flow/pre_cts.tcl flow/macro_clocks.tcl flow/post_cts.tcl
+CTS_HOOKS       = flow/pre_cts.tcl flow/macro_clocks.tcl flow/post_cts.tcl flow/scan_stitch.tcl \
+                  flow/clock_leaves.tcl
 GRT_HOOKS       = flow/grt_layers.tcl
 ECO_HOOKS       = flow/eco.tcl
 FINAL_HOOKS     = flow/final_rc.tcl flow/final_report.tcl flow/macro_hold.tcl
@@ -66,7 +65,7 @@ FORCE:
 INPUTS_synth     = $(SOURCES) constraints/lnk_top_func.sdc flow/config.mk flow/keep_registers.tcl
 INPUTS_floorplan = $(FLOORPLAN_HOOKS)
 INPUTS_place     = $(PLACE_HOOKS)
-INPUTS_cts       = $(CTS_HOOKS)
+INPUTS_cts       = $(CTS_HOOKS) constraints/lnk_top_func.sdc
 INPUTS_grt       = $(GRT_HOOKS)
 INPUTS_eco       = $(ECO_HOOKS)
 INPUTS_final     = $(FINAL_HOOKS)

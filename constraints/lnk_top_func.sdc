@@ -29,17 +29,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Test pins
 # ============================================================================
 
-# The functional mode never bypasses a reset synchronizer
-set_case_analysis 0 [get_ports test_mode]
-
-# Sign-off holds scan_en low as well. The flow leaves it free, so that hold
-# repair also covers the shift paths, and bounds it as a static input, since
-# it never changes within a functional clock cycle.
+# The functional mode never bypasses a reset synchronizer, and sign-off holds
+# scan_en low as well. The flow leaves both free and bounds them as static
+# inputs, since neither changes within a functional clock cycle. A free
+# scan_en gives the shift paths hold repair, and a free test_mode gets a port
+# buffer and a repaired fanout, which a constant input never gets.
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
 } else {
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en]
-  set_false_path -hold -from [get_ports scan_en]
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
+  set_false_path -hold -from [get_ports {test_mode scan_en}]
 }
 
 # ============================================================================

@@ -56,12 +56,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # Floorplan
 # ============================================================================
 
-# Synthesized cells and macros fill 53% of a 1.3:1 core. The scan flops
-# swapped in after the floorplan add to this.
+# The scan flops are swapped in before the core is sized, so that the scanned
+# cells and the macros fill 53% of a 1.3:1 core. A 2 um margin gave a die of
+# 29,711 um2 against the 29,700 allowed, so the margin is 1.9 um.
 export CORE_UTILIZATION  = 53
 export CORE_ASPECT_RATIO = 0.769
-export CORE_MARGIN       = 2
+export CORE_MARGIN       = 1.9
 
+export PRE_FLOORPLAN_TCL    = $(LNK_FLOW_DIR)/scan_swap.tcl
 export POST_FLOORPLAN_TCL   = $(LNK_FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL  = $(LNK_FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X    = 1
@@ -94,6 +96,9 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(LNK_FLOW_DIR)/post_cts.tcl
 
+# The SDC's 8 ps of hold uncertainty is the clock's own. The further 10 ps
+# cover the flow's estimate against extraction: run 10 left its worst hold
+# path at +9.4 ps after the tree and sign-off read it at +2.9 ps extracted.
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 10
 

@@ -1,6 +1,6 @@
 # ============================================================================
 # floorplan.tcl
-# Outline report, PHY keep-out and scan flop swap
+# Outline report and PHY keep-out
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -78,9 +78,3 @@ foreach row [$block getRows] {
     odb::dbRow_create $block ${name}_east $site $east_start [lindex $origin 1] $orient HORIZONTAL $east_sites $spacing
   }
 }
-
-# ============================================================================
-# Scan flops
-# ============================================================================
-
-source $::env(LNK_FLOW_DIR)/scan_swap.tcl

@@ -38,7 +38,10 @@ add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.400 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.400 -pitch 10.8 -offset 2.000
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+
+# The stacks' M3 and M4 pads sit on the routing tracks. Off the tracks, run
+# 10 left 647 router markers on them, mostly M3 spacing beside the M5 straps.
+add_pdn_connect -grid core -layers {M2 M5} -ongrid {M3 M4}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The default via arrays break the deck's cut spacing between these layers

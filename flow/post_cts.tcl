@@ -1,9 +1,15 @@
 # ============================================================================
 # post_cts.tcl
-# Macro clocks, port budgets from the built tree, timing repair
+# Macro clocks, chains by leaf, port budgets, timing repair
 # ============================================================================
 
 source $::env(LNK_FLOW_DIR)/macro_clocks.tcl
+
+# Chains again by clock leaf, ahead of hold repair
+set ::scan_order leaf
+source $::env(LNK_FLOW_DIR)/scan_stitch.tcl
+
+source $::env(LNK_FLOW_DIR)/clock_leaves.tcl
 
 # The port delays count from the mean clock arrival at the registers, which
 # exists only once the tree is built

@@ -1,6 +1,6 @@
 # ============================================================================
 # scan_stitch.tcl
-# Scan chains by location, after global placement
+# Scan chains by location or by clock leaf
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -56,9 +56,14 @@ if {$first_port ne "NULL" && [$first_port getNet] ne "NULL"} {
     }
   }
 }
+# Chains are first stitched by location after global placement, and stitched
+# again by clock leaf once the tree is built (::scan_order leaf)
+if {![info exists ::scan_order]} {
+  set ::scan_order location
+}
 foreach net $scan_input_nets {
   foreach pin [$net getITerms] {
-    if {[[$pin getMTerm] getName] eq "SI"} {
+    if {[[$pin getMTerm] getName] eq "SI" && $::scan_order ne "leaf"} {
       utl::error FLW 911 "scan_stitch: scan_in\[0\] reaches a scan input, so the design is stitched already"
     }
   }
@@ -72,11 +77,13 @@ foreach inst [$block getInsts] {
     incr unplaced
   }
   set box [$inst getBBox]
-  set domain [::scan_clock_domain [[$inst findITerm CLK] getNet]]
-  lappend flops [list $inst $domain [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set domain [::scan_clock_domain $clock_net]
+  lappend flops [list $inst $domain [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+    [$clock_net getName]]
 }
 if {[llength $flops] == 0} {
-  utl::error FLW 912 "scan_stitch: no scan flops; run scan_swap.tcl after the floorplan"
+  utl::error FLW 912 "scan_stitch: no scan flops; run scan_swap.tcl before the floorplan"
 }
 if {$unplaced > 0} {
   utl::error FLW 913 "scan_stitch: $unplaced scan flops are not placed; source this script\
@@ -126,27 +133,85 @@ proc ::scan_is_first_stage {flop} {
   return [string match "*stage1*" [[lindex $flop 0] getName]]
 }
 
-set sequence {}
-foreach domain $domain_order {
-  set members [dict get $domains $domain]
-  set x_min [lindex [lsort -integer -index 2 $members] 0 2]
-  set x_max [lindex [lsort -integer -index 2 $members] end 2]
-  set y_min [lindex [lsort -integer -index 3 $members] 0 3]
-  set y_max [lindex [lsort -integer -index 3 $members] end 3]
+# Serpentine order of items {x y payload}, in rows about two item pitches high
+proc ::scan_serpentine {items} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x_min [lindex [lsort -integer -index 0 $items] 0 0]
+  set x_max [lindex [lsort -integer -index 0 $items] end 0]
+  set y_min [lindex [lsort -integer -index 1 $items] 0 1]
+  set y_max [lindex [lsort -integer -index 1 $items] end 1]
   set area [expr {double($x_max - $x_min + $dbu) * ($y_max - $y_min + $dbu)}]
-  set row_height [expr {max(int(2 * sqrt($area / [llength $members])), $dbu)}]
+  set row_height [expr {max(int(2 * sqrt($area / [llength $items])), $dbu)}]
   set keyed {}
-  foreach flop $members {
-    set row [expr {([lindex $flop 3] - $y_min) / $row_height}]
-    set x [lindex $flop 2]
+  foreach item $items {
+    lassign $item x y payload
+    set row [expr {($y - $y_min) / $row_height}]
     if {$row % 2} {
       set x [expr {$x_max - $x}]
     }
-    lappend keyed [list $row $x $flop]
+    lappend keyed [list $row $x $payload]
   }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# Greedy nearest-neighbour path through flops, from a given point
+proc ::scan_nearest_path {members x y} {
   set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $entry 2]
+  while {[llength $members]} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach flop $members {
+      set distance [expr {abs([lindex $flop 2] - $x) + abs([lindex $flop 3] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set flop [lindex $members $best]
+    set members [lreplace $members $best $best]
+    lappend ordered $flop
+    set x [lindex $flop 2]
+    set y [lindex $flop 3]
+  }
+  return $ordered
+}
+
+# By location, the flops of a domain follow one serpentine. By clock leaf,
+# the leaves follow a serpentine of their centroids and each leaf's flops a
+# nearest-neighbour path, so that neighbours on a chain share a leaf buffer
+# and their shift paths need no hold buffers.
+set sequence {}
+foreach domain $domain_order {
+  set members [dict get $domains $domain]
+  if {$::scan_order eq "leaf"} {
+    set leaves [dict create]
+    foreach flop $members {
+      dict lappend leaves [lindex $flop 4] $flop
+    }
+    set centroids {}
+    dict for {leaf leaf_members} $leaves {
+      set x 0
+      set y 0
+      foreach flop $leaf_members {
+        incr x [lindex $flop 2]
+        incr y [lindex $flop 3]
+      }
+      set count [llength $leaf_members]
+      lappend centroids [list [expr {$x / $count}] [expr {$y / $count}] $leaf]
+    }
+    set ordered {}
+    set x [lindex $centroids 0 0]
+    set y [lindex $centroids 0 1]
+    foreach leaf [::scan_serpentine $centroids] {
+      set path [::scan_nearest_path [dict get $leaves $leaf] $x $y]
+      lappend ordered {*}$path
+      set x [lindex $path end 2]
+      set y [lindex $path end 3]
+    }
+  } else {
+    set ordered [::scan_serpentine [lmap flop $members {list [lindex $flop 2] [lindex $flop 3] $flop}]]
   }
   set last [expr {[llength $ordered] - 1}]
   for {set k $last} {$k >= 0 && [::scan_is_first_stage [lindex $ordered $k]]} {incr k -1} {}
@@ -219,8 +284,31 @@ proc ::scan_connect {pin net} {
   $pin connect $net
 }
 
+# A second stitch first takes the old chains apart: lockup latches, scan
+# output buffers and every scan input's connection
+if {$::scan_order eq "leaf"} {
+  foreach inst [$block getInsts] {
+    if {[regexp {^scan_(lockup|out_buffer)_} [$inst getName]]} {
+      set output [[$inst getFirstOutput] getNet]
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL" && [llength [$output getBTerms]] == 0} {
+        odb::dbNet_destroy $output
+      }
+    }
+  }
+  foreach flop $flops {
+    set pin [[lindex $flop 0] findITerm SI]
+    set old [$pin getNet]
+    if {$old ne "NULL"} {
+      $pin disconnect
+      ::scan_prune $old
+    }
+  }
+}
+
 set report_lines {}
 set lockup_total 0
+set port_buffers 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lrange $sequence [lindex $cuts $chain] [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]]
 
@@ -231,11 +319,33 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set source [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $source
   }
-  foreach pin [$source getITerms] {
+  set port_net $source
+  foreach pin [$port_net getITerms] {
     set inst [$pin getInst]
     if {[$pin isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
       set source [[$inst getFirstOutput] getNet]
     }
+  }
+
+  # Port buffer
+  # A scan input that the RTL leaves unread gets no buffer from buffer_ports
+  if {$source eq $port_net} {
+    set first [lindex $members 0 0]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_[::scan_vt $first]] \
+      "scan_in_buffer_$chain"]
+    set source [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $source
+    set box [$first getBBox]
+    foreach pin_shape [$scan_in getBPins] {
+      set box [$pin_shape getBBox]
+    }
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
   }
 
   # Flops, with a lockup latch at each change of domain
@@ -312,5 +422,5 @@ foreach line $report_lines {
 }
 close $report
 
-utl::info FLW 915 "scan_stitch: $total flops on $chain_count chains, $lockup_total lockup latches,\
-  report in $report_file"
+utl::info FLW 915 "scan_stitch: $total flops on $chain_count chains by $::scan_order,\
+  $lockup_total lockup latches, $port_buffers port buffers added, report in $report_file"

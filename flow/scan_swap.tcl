@@ -1,6 +1,6 @@
 # ============================================================================
 # scan_swap.tcl
-# Plain flops to scan flops, after floorplan
+# Plain flops to scan flops, before the core is sized
 # ============================================================================
 
 set block [ord::get_db_block]

@@ -125,11 +125,10 @@ proc setting {name} {
 # Utilization and outline
 # ============================================================================
 
-# The outline is sized for 53% from the synthesized cells and macros, and is
-# rounded to whole rows and sites. The scan flops add about 5 points, and taps
-# and placement repair little before the clock tree. The band allows a point
-# below the start and stops at 65%, above which legalisation starts to cost
-# timing.
+# The outline is sized for 53% from the scanned cells and macros, and is
+# rounded to whole rows and sites. Taps and placement repair add little
+# before the clock tree. The band allows a point below the start and stops at
+# 65%, above which legalisation starts to cost timing.
 set utilization_low  [expr {$start_utilization - 1}]
 set utilization_high 65.0
 
@@ -161,6 +160,47 @@ result [expr {[llength $problems] == 0}] utilization \
   [format "%.1f%% of the core, band %.0f to %.0f%% (cells %.0f um2, macros %.0f um2, core %.0f um2,\
     %.1f%% of the free area), CORE_UTILIZATION %s" $utilization $utilization_low $utilization_high \
     $cell_area $macro_area $core_area $free_utilization $value] $problems
+
+# Starting utilization
+# The floorplan stage's own database, scan flops swapped in and before the
+# taps, must stand at the start within the rounding to rows and sites
+set floorplan_file ""
+if {[info exists ::env(FLOORPLAN_ODB)]} {
+  set floorplan_file $::env(FLOORPLAN_ODB)
+} elseif {[info exists ::env(ODB_FILE)]} {
+  set floorplan_file [file dirname [file normalize $::env(ODB_FILE)]]/2_1_floorplan.odb
+}
+set problems {}
+set start_figure "no floorplan database at $floorplan_file"
+if {$floorplan_file ne "" && [file exists $floorplan_file]} {
+  set floorplan_db [odb::dbDatabase_create]
+  odb::read_db $floorplan_db $floorplan_file
+  set floorplan_block [[$floorplan_db getChip] getBlock]
+  set floorplan_core [$floorplan_block getCoreArea]
+  set start_area 0.0
+  set unscanned 0
+  foreach inst [$floorplan_block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} continue
+    if {[string match DFFHQN* [$master getName]]} {
+      incr unscanned
+    }
+    set start_area [expr {$start_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set start [expr {100.0 * $start_area / ([um [$floorplan_core dx]] * [um [$floorplan_core dy]])}]
+  if {abs($start - $start_utilization) > 0.5} {
+    lappend problems "the floorplan starts at [format %.2f $start]%, not $start_utilization% within 0.5"
+  }
+  if {$unscanned > 0} {
+    lappend problems "$unscanned plain flops in the floorplan, so the core was sized before the scan swap"
+  }
+  set start_figure [format "%.2f%% of the core at the floorplan (cells and macros %.0f um2, core %.2f x %.2f um)" \
+    $start $start_area [um [$floorplan_core dx]] [um [$floorplan_core dy]]]
+  odb::dbDatabase_destroy $floorplan_db
+} else {
+  lappend problems "the starting utilization cannot be measured"
+}
+result [expr {[llength $problems] == 0}] start $start_figure $problems
 
 # The core margin moves the die ratio by about half a percent
 set aspect [expr {double([$die dx]) / [$die dy]}]

@@ -81,6 +81,23 @@ if {$cut ne ""} {
   lappend cases chain_cut chains {REQUIRE_CHAINS 1}
 }
 
+# Floorplan below the start
+# A copy of the floorplan database loses one replay macro, which lowers its
+# utilization by about 1.7 points
+set ::env(FLOORPLAN_ODB) [file dirname [file normalize $::env(ODB_FILE)]]/2_1_floorplan.odb
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $::env(FLOORPLAN_ODB)
+foreach inst [[[$floorplan_db getChip] getBlock] getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    odb::dbInst_destroy $inst
+    break
+  }
+}
+odb::write_db $floorplan_db $case_dir/start_low_floorplan.odb
+odb::dbDatabase_destroy $floorplan_db
+file copy -force $::env(ODB_FILE) $case_dir/start_low.odb
+lappend cases start_low start [list FLOORPLAN_ODB $case_dir/start_low_floorplan.odb]
+
 # Each copy must fail the named check and only that one
 set failures 0
 foreach {name expected settings} $cases {
