@@ -603,23 +603,25 @@ separate test of their own.
 13.1 Outline
 ------------
 
-The core is a 1.3:1 rectangle, wider than tall, sized so that the synthesized
-cells and the macros fill 53% of it. The figures of the first full synthesis
-at ``EB_DEPTH`` 12 are given below.
+The core is a 1.3:1 rectangle, wider than tall, sized so that the scanned
+cells and the macros fill 53% of it. The scan flops are swapped in before
+the core is sized, and the figures of the synthesis at ``EB_DEPTH`` 12 with
+every flop kept (run 11) are given below.
 
 =============================== ================
 Figure                          Value
 =============================== ================
-Standard-cell area              9,250 um2
+Standard-cell area, scanned     10,362 um2
 Macro area                      4,682 um2
-Core                            184.63 x 141.75 um
-Aspect ratio                    1.302
-Starting utilization            53.2%
-Die, with a 2 um margin         188.72 x 146.05 um
+Core                            191.92 x 147.15 um
+Aspect ratio                    1.304
+Starting utilization            53.3%
+Die, with a 1.9 um margin       195.76 x 151.42 um
+Die area                        29,642 um2
 =============================== ================
 
-The scan flops are swapped in after the floorplan, which raises the placed
-utilization to about 58%.
+The die area may not exceed 29,700 um2. With a 2 um margin the die came to
+29,711 um2, so the margin is 1.9 um.
 
 13.2 Regions
 ------------
@@ -728,6 +730,12 @@ builder balances the gated branches against the ungated ones. The gates sit
 ahead of their registers in the tree, so a gate enable has less than a full
 period, by the delay of the branch below the gate.
 
+The gated subtrees of the header queues span up to 90 x 60 um, and their
+leaves of up to 15 registers reached 66.9 ps of clock slew in run 10 against
+the 60 ps allowed at the typical corner. After the build, every leaf net
+whose estimated slow-corner slew passes 40 ps is split in two along its
+longer side, onto a copy of its buffer (49 leaves on run 10's placement).
+
 The macro clock pins are kept off the register tree's balancing. Each macro
 clock gate is taken off the tree before it is built, upsized to
 ``ICGx4_ASAP7_75t_L`` for the 25 fF of the macro clock pin, and hung after
@@ -743,21 +751,31 @@ Signals are routed on M2 to M7 and the clock on M4 to M7. Global routing
 reserves a quarter of every layer. A reservation of half of M2, 40% of M3
 and a tenth of M5 to M7 moved long connections up, but it raised the
 detailed router's work in its first pass from 5.7 to 9.8 processor hours.
-Each of the detailed router's first passes takes 45 to 60 minutes on this
-block, so the flow caps them (``ROUTE_ITERATIONS`` in the Makefile), and the
-faults that remain are left to sign-off's routing and DRC checks.
+The detailed router runs to convergence on 10 threads. Run 10's markers
+followed the M2 and M3 load and the pin density, and a fifth of them lay on
+the M3 and M4 pads of the grid's via stacks under the M5 straps, so those
+pads are placed on the routing tracks.
 
 13.8 Timing repair
 ------------------
 
 Timing is repaired with no setup margin and a hold margin of 10 ps, at the
 slow corner for setup and the fast one for hold, from placement on. The
+margin covers the flow's estimate against extraction, since run 10's worst
+hold path stood at +9.4 ps after the tree and at +2.9 ps at sign-off. The
 port budgets count from the built tree, so the constraints are read again
 once the tree exists and the repair runs there. The flow leaves ``scan_en``
 free in the functional mode, so that hold repair also covers the shift paths
-from each flop to the next one on its chain. Those paths have no logic and
-account for nearly all of the hold buffers, about one for each of 8,800
-endpoints. The platform bars its HB delay cells, which repair would
+from each flop to the next one on its chain, and it leaves ``test_mode``
+free, so that its fanout is buffered like any other. Both are bounded as
+static inputs.
+
+The chains are stitched by location after global placement and stitched
+again once the tree exists, leaf by leaf. Two flops on one leaf buffer need
+no hold buffer between them (none of run 10's 3,539 such pairs had one),
+while 7,362 of its 11,531 pairs across leaves did. On run 10's placement the
+second stitch cut the hold endpoints after the tree from 8,558 to 2,113 and
+the hold buffers from 5,003 to 643, for 28 mm more scan wire. The platform bars its HB delay cells, which repair would
 otherwise use for hold, so the hook after the tree frees them for that
 repair. A setup violation that remains on the routed database is repaired by the
 ECO stage (``flow/eco.tcl``) with Vt swaps alone, which keep every wire,
