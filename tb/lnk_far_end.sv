@@ -70,6 +70,7 @@ module lnk_far_end
   bit     lose_first_sequenced_tx = 0;    // own flits lost from going up through the first sequenced one
   bit     lose_first_sequenced_rx = 0;    // partner flits lost in INIT_GOT likewise, Inits with acknowledge 0 kept
   bit     data_flits_only         = 0;    // carriers in all-data flits alone, headers held back
+  longint retry_from              = -1;   // one retry request from this partner flit, counted from link up
 
   // ===========================================================================
   // Statistics
@@ -344,6 +345,17 @@ module lnk_far_end
       if (free_carriers > init_offer_carriers) init_offer_carriers = free_carriers;
       category = CAT_INIT;
       return build_init(state == LINK_INIT_GOT, free_headers, free_carriers);
+    end
+
+    if (retry_from >= 0) begin
+      flit       = build_retry(8'(retry_from));
+      if (retry_from > acked_sent) acked_sent = retry_from;
+      retry_from = -1;
+      retries_sent++;
+      retry_requests_sent++;
+      events[10] = 1;
+      category   = CAT_RETRY;
+      return flit;
     end
 
     if (retry_due) begin

@@ -775,6 +775,58 @@
   // ===========================================================================
   // replays
   // ===========================================================================
+  // The far end holds its acknowledgement until the DUT has sent a whole
+  // window, then asks for a replay from offset 5 of a kind group. The DUT's
+  // last writes of that window then went to offsets 0 to 2 of the same
+  // group, over flits that it must still replay. The far end compares every
+  // replayed flit with its first copy.
+  task automatic full_window_replays();
+    longint held;
+    longint start;
+    longint limit;
+    int     replays_before;
+    int     group;
+
+    group = 0;
+    while (group < REPLAY_WINDOW / 8) begin
+      limit = core_cycle + 2000;
+      while ((far.accepted_count % REPLAY_WINDOW) / 8 != group || far.accepted_count % 8 != 3) begin
+        if (core_cycle > limit) begin
+          bench_error($sformatf("far end never reached kind group %0d of the DUT", group));
+          return;
+        end
+        @(posedge far_clk);
+      end
+      far.partner_window_peak = 0;
+      far.hold_ack            = 1;
+      @(posedge far_clk);
+      held = far.held_ack_count;
+      if (held % 8 > 5) begin
+        far.hold_ack = 0;
+        continue;
+      end
+      start = held + (5 - held % 8);
+
+      limit = core_cycle + 3000;
+      while (far.partner_window_peak < REPLAY_WINDOW && core_cycle < limit) core_cycles(8);
+      if (far.partner_window_peak != REPLAY_WINDOW)
+        bench_error($sformatf("DUT stopped at %0d of %0d unacknowledged flits ahead of replay %0d",
+                              far.partner_window_peak, REPLAY_WINDOW, group));
+
+      replays_before = far.partner_replays_up;
+      far.retry_from = start;
+      limit = core_cycle + 1000;
+      while (far.partner_replays_up == replays_before && core_cycle < limit) core_cycles(8);
+      if (far.partner_replays_up == replays_before)
+        bench_error($sformatf("DUT did not answer a retry request from %0d", start % 256));
+      core_cycles(400);
+      far.hold_ack = 0;
+      core_cycles(50);
+      group++;
+    end
+    bench_note($sformatf("%0d full-window replays, one from inside each kind group", REPLAY_WINDOW / 8));
+  endtask
+
   task automatic run_replays();
     int episodes_before;
     int injected_before;
@@ -804,6 +856,8 @@
         far.replays_sent - replays_before <= far.injected_tx - injected_before)
       bench_error("no replay was restarted by a repeated request");
 
+    // Whole windows replayed after the kind array has wrapped
+    full_window_replays();
     drain(8000.0);
   endtask
 
