@@ -16,6 +16,7 @@ module lnk_phy_lane
   output logic        rx_clk,
   output logic [31:0] rx_data,
   output logic        rx_ctl,
+  output logic        marker_soon,
 
   // DUT to far end
   input  logic        core_clk,
@@ -115,6 +116,10 @@ module lnk_phy_lane
     if (is_control(word, CODE_MARKER) && marker_times.size() < 64) marker_times.push_back($realtime);
     rx_data <= word[31:0];
     rx_ctl  <= word[32];
+
+    // The second word queued behind this one is a marker, and with no skip
+    // added or dropped in between, it leaves at the second edge from now.
+    marker_soon <= to_dut_count > 1 && is_control(to_dut_word[(to_dut_read + 1) % SLOTS], CODE_MARKER);
   end
 
   // ===========================================================================

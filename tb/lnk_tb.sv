@@ -82,6 +82,7 @@ module lnk_tb;
   logic [LANES-1:0]       rx_clk;
   logic [LANES-1:0][31:0] phy_rx_data;
   logic [LANES-1:0]       phy_rx_ctl;
+  logic [LANES-1:0]       marker_soon;
   logic [LANES-1:0][31:0] phy_tx_data;
   logic [LANES-1:0]       phy_tx_ctl;
 
@@ -214,6 +215,7 @@ module lnk_tb;
       .rx_clk       (rx_clk[lane]),
       .rx_data      (phy_rx_data[lane]),
       .rx_ctl       (phy_rx_ctl[lane]),
+      .marker_soon  (marker_soon[lane]),
       .core_clk     (core_clk),
       .core_rst_n   (core_rst_n),
       .tx_data      (phy_tx_data[lane]),

@@ -525,8 +525,50 @@
   // ===========================================================================
   // lane_reset
   // ===========================================================================
+  // A lane reset is released two lane clock edges before a marker leaves
+  // the PHY, so the DUT captures the marker at the third edge after the
+  // release. The lane's reset synchronizer, and the synchronizer of the core
+  // reset that it also resets, keep the elastic buffer's write side in reset
+  // through that edge. The lanes can then align only on the next marker, 544
+  // words later, and the DUT takes no flit before then. met is set when the
+  // marker came at that edge.
+  task automatic reset_ending_at_marker(int lane, output bit met);
+    longint taken;
+    longint limit;
+    int     capture;
+
+    rx_rst_n[lane] = 1'b0;
+    core_cycles(200);
+    taken = delivered_headers[TO_DUT] + delivered_carriers[TO_DUT];
+    do begin
+      @(posedge rx_clk[lane]);
+      #(0.05);
+    end while (!marker_soon[lane]);
+    rx_rst_n[lane] = 1'b1;
+
+    // Edge after the release at which the DUT captures the marker
+    capture = 0;
+    for (int count = 1; count <= 6 && capture == 0; count++) begin
+      @(posedge rx_clk[lane]);
+      #(0.05);
+      if (phy_rx_ctl[lane] && phy_rx_data[lane][7:0] == CODE_MARKER) capture = count + 1;
+    end
+    met = capture == 3;
+
+    core_cycles(400);
+    if (met && delivered_headers[TO_DUT] + delivered_carriers[TO_DUT] != taken)
+      bench_error($sformatf("DUT took flits within 400 cycles of a lane %0d reset whose release met a marker",
+                            lane));
+
+    limit = core_cycle + 1500;
+    while (delivered_headers[TO_DUT] + delivered_carriers[TO_DUT] == taken && core_cycle < limit)
+      core_cycles(16);
+  endtask
+
   task automatic run_lane_reset();
     int order [LANES];
+    bit met;
+    int met_count;
     far_ppm = pick(-300.0, 300.0);
     set_channel(tolerated_skew, 300.0);
     link_and_traffic(MIX_RANDOM, 900, 900);
@@ -551,6 +593,15 @@
       bench_note($sformatf("lane %0d reset", lane));
       core_cycles(1500);
     end
+
+    // Releases that meet a marker
+    met_count = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      reset_ending_at_marker(lane, met);
+      met_count += met;
+    end
+    bench_note($sformatf("%0d of %0d lane resets released as a marker reached the lane", met_count, LANES));
+    if (met_count == 0) bench_error("no lane reset was released as a marker reached the lane");
     if (link_drops != 0) bench_error("link dropped during lane resets");
     drain(6000.0);
   endtask
