@@ -17,8 +17,9 @@ set_case_analysis 0 [get_ports scan_en]
 # Timing before
 # ============================================================================
 
-# Extraction drops the router's patches from the database it runs in, which
-# in run 10 left 20,681 M2 minimum-area faults in the written database. The
+# Extraction rewrites every wire of the database it runs in and drops the
+# router's patches. A detailed route after it in the same session sees faults
+# at nearly every wire end, which gave run 10's first ECO over a million. The
 # parasitics are therefore extracted from the file in a session of its own,
 # and read back here for each corner.
 proc ::eco_parasitics {odb_file} {
@@ -63,11 +64,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [::eco_footprint $inst]
 }
 
-# Setup is repaired by Vt swaps alone, which keep every wire. Run 10's full
-# repair also swapped a hold buffer (HB4xp67) for a BUFx4, whose input pin has
-# another shape, and the router's first pass over the 12 nets that it
-# touched counted over a million faults at 40%. The hold buffers are
-# therefore left alone.
+# Setup is repaired by Vt swaps, which keep every wire, and the hold buffers
+# are held so that no swap changes a footprint. Any new or resized cell costs
+# the router a pass over the whole block.
 global_route -start_incremental
 set_dont_touch [get_cells hold*]
 repair_timing -setup -sequence vt_swap -setup_margin 0 -verbose
@@ -89,10 +88,47 @@ proc ::eco_changed {before} {
   return $changed
 }
 
+# Wires and router markers, counted around the detailed route
+proc ::eco_wires {} {
+  set wires [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set wires [$net getName] [list [$wire length] [$wire count]]
+    }
+  }
+  return $wires
+}
+proc ::eco_markers {} {
+  set category [[ord::get_db_block] findMarkerCategory DRC]
+  return [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+}
+
 # Legalization and routing run only when a cell was added or changed its
 # footprint
 if {[::eco_changed $before] > 0} {
-  detailed_placement
+
+  # Only new and resized cells may move. A neighbour moved by the legalizer
+  # would need its nets routed again too.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $before $name] || [dict get $before $name] ne [::eco_footprint $inst]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  set placed [expr {![catch {detailed_placement}]}]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Where the free sites near a new cell are too few, the neighbours are
+  # freed and their moves rerouted with it
+  if {!$placed} {
+    utl::warn FLW 958 "eco: no legal site with the other cells locked, legalizing with them free"
+    detailed_placement
+  }
 
   # A moved, resized or new cell loses the wires on its pins
   set touched {}
@@ -113,8 +149,41 @@ if {[::eco_changed $before] > 0} {
   utl::info FLW 952 "eco: [dict size $touched] nets routed again"
 
   global_route -end_incremental
+
+  # Guides of the untouched nets
+  set unguided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} continue
+    if {[llength [$net getGuides]] == 0} {
+      incr unguided
+    }
+  }
+  utl::info FLW 956 "eco: $unguided nets without a routing guide"
+
+  # Wires and router markers before
+  set wires_before [::eco_wires]
+  set markers_before [::eco_markers]
+
+  # On a database with wires, the router's first pass routes only the nets
+  # without any. A neighbour whose pin access point changes is routed again
+  # as well. The pass still costs as much time and memory as a full one.
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+  # Wires and router markers after
+  set wires_after [::eco_wires]
+  set rerouted 0
+  set untouched 0
+  dict for {name wire} $wires_after {
+    if {[dict exists $wires_before $name] && [dict get $wires_before $name] eq $wire} continue
+    incr rerouted
+    if {![dict exists $touched $name]} {
+      incr untouched
+    }
+  }
+  utl::info FLW 957 "eco: router markers $markers_before before, [::eco_markers] after;\
+    $rerouted nets with new wires, $untouched of them untouched"
+
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
   ::eco_parasitics $::env(RESULTS_DIR)/5_2_route.odb
 } else {
