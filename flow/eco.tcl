@@ -8,10 +8,11 @@ load_design 5_2_route_drt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Sign-off holds scan_en in both modes. The flow's bound on it, which serves
-# only to keep its tree short, is left out here, and the shift paths were
-# repaired before routing.
-set_case_analysis 0 [get_ports scan_en]
+# Sign-off's functional mode holds scan_en and test_mode low. The flow's
+# bounds on them are left out here. With test_mode free, the ring outputs
+# behind its reset bypass read their 4 ns output delay against its 1 ns
+# bound, a miss of about 3 ns that no mode of the block has.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # ============================================================================
 # Timing before
