@@ -124,21 +124,52 @@ clean-flow:
 # Hand-off views
 # ============================================================================
 
-# Each corner's timing view is written in a session of its own, because with
-# both corners loaded the fast view takes the slow clock-to-output.
-VIEWS = $(WORK)/views
+# Every view comes from the routed database, which each session reads and
+# none writes. A timing session loads one corner, because with both corners
+# loaded the fast Liberty view took the slow clock-to-output.
+VIEWS       = $(WORK)/views
+VIEW_RUN    = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl VIEWS_DIR=$(abspath $(VIEWS))
 
 views: $(RESULTS)/6_final.gds
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
 	@mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/lnk_top.gds
-	cp $(RESULTS)/lnk_top.lef $(VIEWS)/lnk_top.lef
-	cp $(RESULTS)/lnk_top_slow.lib $(RESULTS)/lnk_top_fast.lib $(VIEWS)/
-	cp $(RESULTS)/6_final.v $(VIEWS)/lnk_top.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/lnk_top.spef
-	cp $(RESULTS)/6_final.sdc $(VIEWS)/lnk_top.sdc
+	$(VIEW_RUN) VIEW=lef RUN_LOG_NAME_STEM=views_lef
+	$(VIEW_RUN) VIEW=netlist RUN_LOG_NAME_STEM=views_netlist
+	$(VIEW_RUN) VIEW=spef RUN_LOG_NAME_STEM=views_spef
+	$(VIEW_RUN) VIEW=timing VIEW_MODE=func CORNERS=slow RUN_LOG_NAME_STEM=views_func_slow
+	$(VIEW_RUN) VIEW=timing VIEW_MODE=shift CORNERS=slow RUN_LOG_NAME_STEM=views_shift_slow
+	$(VIEW_RUN) VIEW=timing VIEW_MODE=func CORNERS=fast RUN_LOG_NAME_STEM=views_func_fast
+	$(VIEW_RUN) VIEW=timing VIEW_MODE=shift CORNERS=fast RUN_LOG_NAME_STEM=views_shift_fast
 	@ls -l $(VIEWS)
+
+.PHONY: check-views check-views-fault
+
+# Each view is read back in a session of its own, OpenROAD for the LEF and
+# Liberty and OpenSTA for the rest, without the project's SDC or the
+# sign-off scripts. Any error, warning or unannotated net fails.
+VIEW_CHECKS = layout netlist_pg func_slow func_fast shift_slow shift_fast
+VIEW_LOGS   = $(VIEWS)/readback
+
+check-views:
+	@mkdir -p $(VIEW_LOGS); failed=0; \
+	for check in $(VIEW_CHECKS); do \
+	  tool=sta; case $$check in layout|netlist_pg) tool=openroad;; esac; \
+	  env VIEWS_DIR=$(VIEWS) VIEW_CHECK=$$check FLOW_HOME=$(FLOW_HOME) \
+	    $$tool -no_splash -exit scripts/views_readback.tcl > $(VIEW_LOGS)/$$check.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] || grep -Eq '^(Error|Warning|\[ERROR|\[WARNING)' $(VIEW_LOGS)/$$check.log; then \
+	    failed=$$((failed + 1)); echo "FAIL  $$check, exit status $$status"; \
+	    grep -E '^(Error|Warning|\[ERROR|\[WARNING|FAIL)' $(VIEW_LOGS)/$$check.log | head -5; \
+	  else \
+	    grep '^PASS' $(VIEW_LOGS)/$$check.log; \
+	  fi; \
+	done; \
+	echo "$$failed failed"; \
+	test $$failed -eq 0
+
+# A copy of the views whose SPEF lacks one net, which the read-back must fail
+check-views-fault:
+	tests/cases/views_spef_missing_net.sh $(VIEWS)
 
 # ============================================================================
 # Supply feed points
