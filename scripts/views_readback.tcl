@@ -156,10 +156,11 @@ if {$check eq "layout"} {
   # Obstructions on M1 to M7 and nowhere else
   set obstructed {}
   foreach box [$master getObstructions] {
-    set layer [$box getTechLayer]
-    dict set obstructed [expr {$layer eq "NULL" ? "OVERLAP" : [$layer getName]}] 1
+    dict incr obstructed [[$box getTechLayer] getName] [expr {[$box getDX] * [$box getDY]}]
   }
-  puts "LEF: obstructions on [join [lsort [dict keys $obstructed]] {, }]"
+  dict for {layer area} $obstructed {
+    puts [format "LEF: obstruction on %s covers %.1f%% of the outline" $layer [expr {100.0 * $area / ($width * $height)}]]
+  }
   foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     if {![dict exists $obstructed $layer]} {
       fail "LEF: no obstruction on $layer"
@@ -182,10 +183,11 @@ if {$check eq "layout"} {
       fail "Liberty: no cell $design in ${design}_$corner"
       continue
     }
+    # A bus is listed both whole and by bit
     set lib_pins {}
     foreach pin [get_lib_pins -quiet ${design}_$corner/$design/*] {
       set name [get_name $pin]
-      if {$name ni {VDD VSS}} {
+      if {$name ni {VDD VSS} && "$name\[0\]" ni $lef_pins} {
         lappend lib_pins $name
       }
     }
