@@ -1,0 +1,440 @@
+=============================================
+Kamchatka-LNK Integration Datasheet
+=============================================
+
+1 Design
+========
+
+``lnk_top`` is the link layer of one x8 port of the accelerator's host link,
+a flat ASAP7 block with ten SRAM macros and about 65,000 synthesized cells. It
+is placed under the accelerator's bump array, with the PHY to its south and
+the on-chip fabric to its north. Received lane words enter on the south edge,
+pass through the elastic buffers, the receive gearbox, the CRC check and the
+receive queues, and leave as headers and carriers on the north edge. Fabric
+traffic takes the opposite path through the transmit queues, packing, the
+replay buffer and the transmit gearbox back to the south edge.
+
+The block is not yet signed off. The figures below come from run 10, the
+latest routed database, and name it. The outline will change in the next run,
+so the layout figures are kept in the tables of sections 2, 3 and 6 and in the
+run column of the other tables. The function, ports and registers are those of
+the Kamchatka-LNK Interface and the Kamchatka-LNK Link Layer Specification.
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The outline of run 10 is listed below. The die carries a 2 um margin around
+the core on every side.
+
+=============================== ==============================
+Figure                          Run 10
+=============================== ==============================
+Die                             188.797 x 146.109 um
+Die area                        27,585 um2
+Core, lower left and size       (2.052, 2.160), 184.734 x 141.750 um
+PHY keep-out                    x 79.399 to 109.399 um, y 0 to 25.000 um
+Placed utilization with macros  63.2%
+Signal layers                   M2 to M7 (M1 in the cells)
+Supply straps                   M5 to M9, pins on M9
+=============================== ==============================
+
+The origin is the die's lower left corner, and the block is placed in R0 or
+MX so that the PHY edge faces south. The abstract view allows every
+orientation, but the pin sides and the keep-out assume this one.
+
+2.2 Pin sides
+-------------
+
+Every signal pin is on the die edge, 0.024 um wide and 0.480 um deep, on the
+layers given below. The spans are those of run 10 and will move with the
+outline.
+
+====== ====== ====== ========================================= ===============================
+Edge   Layer  Pins   Groups, west to east or south to north    Span (run 10)
+====== ====== ====== ========================================= ===============================
+South  M5     544    Lanes 0 to 3, each its receive group of   x 2.12 to 77.24 um
+                     35 pins then its transmit group of 33
+South  M5            Lanes 4 to 7, in the same order           x 111.52 to 186.64 um
+North  M5     356    Fabric receive, ``fab_rx_*``               x 2.12 to 92.27 um
+North  M5     3      ``core_rst_n``, ``core_clk``,              x 93.08 to 95.72 um
+                     ``fab_link_up``
+North  M5     356    Fabric transmit, ``fab_tx_*``              x 96.54 to 186.68 um
+West   M4     34     ``test_mode``, ``scan_en``, ``scan_in``,   y 2.12 to 11.77 um
+                     ``scan_out``
+West   M4     70     Register ring, with ``ring_clk``           y 12.06 to 32.17 um
+====== ====== ====== ========================================= ===============================
+
+Each lane's receive group holds ``phy_rx_dataN[15:0]``, ``phy_rx_ctlN``,
+``rx_clkN``, ``rx_rst_nN`` and ``phy_rx_dataN[31:16]`` in that order, so the
+lane clock sits in the middle of its data. The east edge has no pins. The
+drawing of the placed floorplan of run 10, with the units shaded and the pin
+groups marked, is ``runs/10_floorplan.png``.
+
+2.3 PHY keep-out
+----------------
+
+The keep-out is a notch of 30 x 25 um centred on the south edge, between the
+pins of lanes 3 and 4, for the PHY's shared PLL and its reference routing. The
+block has no cell, wire, pin or supply strap in it on any layer, and the M9
+straps above it start at y = 26 um. The abstract view leaves it free of
+obstructions on every layer, so the accelerator can route through it. The
+abstract's outline is still the whole rectangle, because the kit's
+technology LEF defines no ``OVERLAP`` layer for a notched footprint, so the
+PLL must be placed in the notch with the block's outline allowed to overlap
+it.
+
+3 Supply
+========
+
+3.1 Supply pins
+---------------
+
+The block has one supply ``VDD`` and one ground ``VSS`` and no other domain.
+Their pins are the M9 straps, 17 of each net, 1.6 um wide at a 10.8 um pitch
+for each net, running north to south over the core. The M8 straps, 1.6 um
+wide at 5.4 um, carry only supply and are given in the abstract view as
+further shapes of the same pins. Signals stop at M7, so the accelerator can
+route over the block on M8 and M9 only where it avoids these straps.
+
+3.2 Feed points and drop
+------------------------
+
+Supply enters only at the bumps above the block. The bump array has a 40 um
+pitch with VDD and VSS in a checkerboard that starts half a pitch in from the
+die's lower left corner. Each bump is a 16 um pad over the M9 straps of its
+own net, and each such strap is fed at the pad's two edges and its centre
+line. The die of run 10 carries 10 bumps of each net, and the feed points are
+generated from the floorplan by ``make power-sources`` (Kamchatka-LNK Link
+Layer Specification, section 13.5).
+
+The block's share of the static drop limit is 3% of the supply on each net,
+from the feed points down to the cells. The drop of run 10 at the workload's
+activity is listed below.
+
+=============================== ================ =================
+Figure                          Limit            Run 10
+=============================== ================ =================
+Static drop, VDD                3%               2.69%
+Static drop, VSS                3%               2.86% (19.99 mV)
+Power, workload, typical        none             114.1 mW
+Of which the ten macros         none             72.5 mW
+=============================== ================ =================
+
+The macro share of the power, and with it part of the drop, rests on the
+macros' typical-only models (section 6).
+
+4 Clocks and resets
+===================
+
+4.1 Clocks
+----------
+
+The block has ten clock inputs, all asynchronous to one another. Their
+sources and the tree figures of run 10 at the register clock pins, from the
+routed database with extracted parasitics, are listed below. The mean arrival
+is the average clock latency of the registers of that clock, from which the
+port budgets of section 5 count.
+
+============= ===================== ========== ========== ================ ================ ==============
+Clock         Source                Period     Pin        Mean arrival,    Latest arrival,  Skew, slow
+                                                          slow / fast      slow             (run 10)
+                                                          (run 10)         (run 10)
+============= ===================== ========== ========== ================ ================ ==============
+``core_clk``  chip PLL              1,000 ps   north,     258.7 / 161.1 ps 304.0 ps         67.3 ps
+                                               centre
+``rx_clkN``   PHY clock recovery,   999.7 ps   south, in  162.9 to 182.7 / 200.2 ps or less 21.0 ps or less
+              lane N                           lane N's   98.3 to 108.0 ps
+                                               receive
+                                               group
+``ring_clk``  chip, register ring   10,000 ps  west, in   129.9 / 78.9 ps  146.8 ps         14.0 ps
+                                               the ring
+                                               group
+============= ===================== ========== ========== ================ ================ ==============
+
+The lane clock period is that of 1.0 GHz plus 300 ppm, the fastest that a
+far end may send. In the scan shift mode the tester drives every clock at
+100 MHz.
+
+4.2 Resets
+----------
+
+Each clock has its own active-low reset input, which is asserted
+asynchronously and released through a two-flop synchronizer in its own
+domain. The effect of a reset of one domain alone is listed below
+(Kamchatka-LNK Interface, section 6).
+
+================ ============ ==================================================================
+Reset            Domain       Effect of this reset alone
+================ ============ ==================================================================
+``core_rst_n``   core_clk     Clears every queue, buffer, credit, sequence state and the link
+                              state, and returns the retry interval to its default. Both ready
+                              outputs fall at once, with no clock edge. The lanes send skip
+                              words until a marker, and the link restarts with Init flits. The
+                              lane write sides are reset through a synchronizer in each lane
+                              domain. The ring ports and registers other than ``LINK`` are
+                              unaffected.
+``rx_rst_nN``    rx_clkN      Clears lane N's elastic buffer and the lane alignment. The words of
+                              that lane are lost until two lane clock cycles after the release,
+                              and the lost flits are recovered by retry. ``fab_link_up`` stays
+                              high and no header or carrier is lost.
+``ring_rst_n``   ring_clk     Returns the ring node to its reset state. ``ring_in_ready`` falls
+                              at once and a frame held in the node is lost. The core keeps its
+                              configuration and its traffic. The ring reset must reach every
+                              node of the ring together.
+================ ============ ==================================================================
+
+The constraints bound each reset input as an asynchronous input, with a
+``set_max_delay`` of 1,000 ps that ignores clock latency and no hold check.
+The release is resynchronized inside the block, so the accelerator needs no
+timing relation between a reset and its clock.
+
+5 Port timing
+=============
+
+5.1 Budgets
+-----------
+
+Every port budget is given against one clock. Except on the PHY receive
+ports, a budget counts from the mean arrival of that clock at the block's
+registers (section 4.1). The project's constraints take that arrival at the
+register nearest the mean, late where it launches or captures a setup check
+and early for a hold check. The hand-off SDC adds that arrival into each
+port delay, so it counts from the clock pin, and its values are listed in the
+last column. The budgets of the functional mode are listed below.
+
+===================================== ============ =================== ============== =======================
+Ports                                 Clock        Budget, min / max   Counted from   At the clock pin, slow;
+                                                                                      fast (run 10)
+===================================== ============ =================== ============== =======================
+``phy_rx_dataN``, ``phy_rx_ctlN``     ``rx_clkN``  input 40 / 400 ps   lane clock pin 40 / 400 ps;
+                                                                                      40 / 400 ps
+``phy_tx_dataN``, ``phy_tx_ctlN``     ``core_clk`` output 0 / 400 ps   mean arrival   -278.2 / 160.9 ps;
+                                                                                      -172.3 / 250.2 ps
+``fab_*`` inputs                      ``core_clk`` input 0 / 500 ps    mean arrival   239.1 / 778.2 ps;
+                                                                                      149.8 / 672.3 ps
+``fab_*`` outputs                     ``core_clk`` output 0 / 500 ps   mean arrival   -278.2 / 260.9 ps;
+                                                                                      -172.3 / 350.2 ps
+``ring_in_*``, ``ring_out_*`` inputs  ``ring_clk`` input 0 / 4,000 ps  mean arrival   119.6 / 4,141.3 ps;
+                                                                                      73.0 / 4,084.7 ps
+``ring_in_*``, ``ring_out_*`` outputs ``ring_clk`` output 0 / 4,000 ps mean arrival   -141.3 / 3,880.4 ps;
+                                                                                      -84.7 / 3,927.0 ps
+``scan_in``, ``scan_out``             clock at the input and output    mean arrival   by clock, in the SDC
+                                      chain end    0 / 500 ps
+Reset inputs                          none         path to the first   asynchronous   --
+                                                   flop, 1,000 ps
+``test_mode``, ``scan_en``            none         held at 0           --             --
+===================================== ============ =================== ============== =======================
+
+An input budget is the delay after the clock edge at which the input may
+change (min) and by which it is stable (max). An output budget is the delay
+that the receiver needs after the output (max) and the hold it needs (min).
+In the scan shift mode ``test_mode``, ``scan_en`` and every reset are held
+at 1, every clock runs at 10 ns, and every port has a budget of 0 / 4,000 ps
+on its own clock. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every
+output carries 10 fF. Setup uncertainty is 30 ps and hold uncertainty 8 ps,
+and cell and net delays are derated by 5% early and late.
+
+5.2 PHY receive
+---------------
+
+The PHY gives its data window at the block's lane clock pin. A received word
+may change 40 ps after the rising edge of ``rx_clkN`` at the pin and is
+stable 400 ps after it. The block meets setup and hold against that pin
+edge, so the delay of each lane clock tree is covered inside the block. The
+check (``make check-phy-rx``) times every lane from its clock pin on the
+routed database with extracted parasitics. Its run 10 results are listed
+below.
+
+=============================== ================ ================
+Check                           Slow             Fast
+=============================== ================ ================
+Worst setup slack, all lanes    +329.8 ps        --
+Worst hold slack, all lanes     --               +11.9 ps
+=============================== ================ ================
+
+Sign-off counts the same window from the mean register arrival of each lane
+clock, which hides a hold miss behind a late lane tree. The hand-off SDC
+gives the window at the pin, as the PHY delivers it.
+
+5.3 Crossings inside the block
+------------------------------
+
+Every crossing between the lane clocks, ``core_clk`` and ``ring_clk`` is
+inside the block, through Gray-coded pointers or two-flop synchronizers, and
+is bounded by ``set_max_delay`` with its hold check dropped. The accelerator
+needs no constraint between these clocks beyond declaring them
+asynchronous.
+
+6 SRAM macros
+=============
+
+The block contains ten macros from the kit's fakeram views. Their placement
+in run 10 is listed below, with the lower left corner of each.
+
+======================================= ===================== ================ ====== ==================
+Instance                                Cell                  Size             Orient Lower left (run 10)
+======================================= ===================== ================ ====== ==================
+``u_replay.u_low.u_macro``              ``fakeram_256x128``   16.72 x 84.00 um MY     (2.052, 34.320)
+``u_replay.u_high.u_macro``             ``fakeram_256x128``   16.72 x 84.00 um R0     (170.046, 34.320)
+``u_rx_databuf.g_macro[0..3]``          ``fakeregfile_64x64`` 8.36 x 28.00 um  R0, MY x 31.428 to 84.598,
+                                                                                      y 113.136
+``u_tx_databuf.g_macro[0..3]``          ``fakeregfile_64x64`` 8.36 x 28.00 um  R0, MY x 104.274 to 157.390,
+                                                                                      y 113.136
+======================================= ===================== ================ ====== ==================
+
+The replay macros stand on the west and east edges above the lane band, and
+the data buffer macros stand in back-to-back pairs under the north edge, each
+pair under the fabric pins of its direction.
+
+The macros have a typical timing and power view only, which serves every
+corner. The figures that rest on it are therefore estimates:
+
+- timing through every macro, which carries a 10% derate early and late at
+  every corner in place of corner views,
+- the macro power of 72.5 mW of 114.1 mW (run 10, workload, typical) and
+  its share of the static drop,
+- the lead of each macro clock pin over the registers that feed it, 7.6 to
+  69.6 ps at the slow corner (run 10), which covers most of the macro hold
+  time without hold buffers on its pins.
+
+7 Scan
+======
+
+In the scan shift mode ``test_mode`` and ``scan_en`` are held high and every
+clock runs at 100 MHz. ``test_mode`` bypasses each reset synchronizer with
+its raw reset input, and ``scan_en`` enables every clock gate. The tester
+holds every reset released while it shifts. Every flip-flop except the 20
+reset synchronizer flops is on one of 16 chains, from ``scan_in[i]`` to
+``scan_out[i]``. The synchronizer flops are left out because their reset is
+bypassed in test, and they are not observed by scan.
+
+A chain that changes clock domain does so through a ``DLLx1`` lockup latch
+(``scan_lockup_*``), which holds the data for half a cycle. The chains of run
+10 are listed below. An inverted chain delivers the complement of the bit
+shifted in.
+
+========= ================ ======== ======== ============================================
+Chains    Length (flops)   Lockups  Inverted Domains, in shift order
+========= ================ ======== ======== ============================================
+0         943              2        yes      ring_clk 196, rx_clk0 462, rx_clk1 285
+1         944              2        no       rx_clk1 177, rx_clk2 462, rx_clk3 305
+2         943              2        yes      rx_clk3 157, rx_clk4 462, rx_clk5 324
+3         944              2        no       rx_clk5 138, rx_clk6 462, rx_clk7 344
+4         943              1        yes      rx_clk7 118, core_clk 825
+5, 7      944              0        no       core_clk
+6, 8      943              0        yes      core_clk
+9         943              0        yes      core_clk
+10, 12    944              0        no       core_clk
+11, 13    943              0        yes      core_clk
+14        944              0        no       core_clk
+15        943              0        yes      core_clk
+========= ================ ======== ======== ============================================
+
+The chains hold 15,095 flops with 9 lockup latches. They are stitched by
+location after placement, so their order and lengths will change with the
+next run. In the functional mode ``test_mode`` and ``scan_en`` must be held
+low. ``scan_out`` is driven by the chains only in the netlist, since the RTL
+ties it low.
+
+8 Register ring
+===============
+
+The block is one node of the accelerator's daisy-chained register ring, on
+``ring_clk`` at 100 MHz. Frames of two 32-bit words, a command and its data,
+enter at ``ring_in`` and leave at ``ring_out``, both valid/ready channels.
+The node answers a request whose hop count is 0 and passes every other frame
+on, at most one frame every three ``ring_clk`` cycles (Kamchatka-LNK
+Interface, section 5). The registers are listed below.
+
+======== ============ ======= ============== ==============================================
+Address  Name         Access  Reset          Content
+======== ============ ======= ============== ==============================================
+``0x00`` ``ID``       R       ``0x4C4E4B01`` Block identification
+``0x01`` ``CONFIG``   R/W     ``0x00000040`` Bits 7:0 retry request interval, in 4 cycles
+``0x02`` ``STATUS``   R/W1C   ``0x00000000`` Sticky events, lane overflow to far-end restart
+``0x03`` ``LINK``     R       ``0x00000000`` Link up and lanes aligned
+======== ============ ======= ============== ==============================================
+
+The ring pins are on the west edge below the west replay macro. A write to
+``CONFIG`` reaches the core through a handshake before the response leaves,
+and events reach ``STATUS`` within 80 ns. Software should write ``CONFIG``
+again after a core or a ring reset, because each reset returns only its own
+side to the default.
+
+9 Hand-off views
+================
+
+9.1 Views
+---------
+
+The views are built from the final routed database, which is read and not
+written, into ``build/lnk_top/views``. They are listed below.
+
+============================================ ==================================================================
+File                                         Content
+============================================ ==================================================================
+``lnk_top.gds``                              Layout with fill, as the flow wrote it
+``lnk_top.lef``                              Abstract: outline, signal pins on their edges and layers, ``VDD``
+                                             and ``VSS`` on the M9 and M8 straps, obstructions on M1 to M7 with
+                                             each pin and its spacing cut out, the keep-out left open
+``lnk_top_slow.lib``, ``lnk_top_fast.lib``   Timing models of the functional mode, each written in a session
+                                             with its corner alone. ``scan_en`` is left free, so the models
+                                             carry the scan arcs too
+``lnk_top.v``                                Routed netlist without supply pins
+``lnk_top_pg.v``                             Routed netlist with ``VDD`` and ``VSS``
+``lnk_top_slow.spef``, ``lnk_top_fast.spef`` Parasitics by the flow's extraction rules. The kit has one set of
+                                             rules, so both corners carry the same extraction
+``lnk_top_MODE_CORNER.sdc``                  Constraints of the modes ``func`` and ``shift`` at the corners
+                                             ``slow`` and ``fast``, which read without the project's scripts.
+                                             The mean arrivals of section 4.1 are resolved into the port
+                                             delays, which therefore count from the clock pins and differ by
+                                             corner
+============================================ ==================================================================
+
+Fill and tap cells are left out of both netlists. They have no logic and no
+Liberty view and are present in the GDS. The netlist with supply pins links
+only on the LEF views, because the macros' Liberty views have no supply pins.
+
+9.2 Rebuilding
+--------------
+
+``make views`` builds the views from the routed database after ``make gds``,
+in about 14 minutes, and ``make check-views`` reads them back in about 4. The read-back loads the LEF and
+both Liberty views in OpenROAD, links the netlist with supply pins on the LEF
+views, and times the netlist with each SPEF and SDC in OpenSTA at each mode
+and corner. It fails on any error or warning, on a loaded net without
+parasitics and on an incomplete ``check_setup``. ``make check-views-fault``
+shows it failing on a SPEF from which one net was removed. To build the views
+of a copied flow tree without running the flow again, the GDS is named as old,
+for example ``make views WORK=/path/lnk_top -o
+/path/lnk_top/results/asap7/lnk_top/base/6_final.gds``. The results on run 10
+are recorded in Run 10: Hand-off Views, among the flow run records.
+
+10 Open items
+=============
+
+The following items are open on run 10 and must be closed or accepted before
+the views are final:
+
+- The detailed route is capped at two passes and leaves 16 open nets and 127
+  shorts (run 10b). The views carry them, so the read-back fails on the 16
+  nets without parasitics.
+- Timed on the kit's own Liberty files, the shift-mode SDC leaves 11,607
+  endpoints without a check, most of them scan inputs, because of the
+  ``when`` conditions on the clock gate cells' arcs (run 10). Sign-off reads
+  copies without those conditions, and the accelerator's shift-mode timing
+  must do the same.
+- The routing, DRC, LVS, parasitics, clocks and electrical checks of
+  sign-off fail, and the block is not signed off.
+- 8 register clock pins reach 66.9 ps of clock slew against 60 ps, and 43
+  data pins are over their slew limit at the slow corner.
+- ``scan_in[3]``, ``[8]``, ``[9]`` and ``[10]`` reach their first flop
+  without a port buffer.
+- The macro figures of section 6 are estimates until the macros have corner
+  views.
+- The outline, pin spans, keep-out position, feed points, tree figures, port
+  delays at the pins, macro positions and chains will change with the next
+  run, and the views and this datasheet must be rebuilt from it.
