@@ -14,11 +14,10 @@ receive queues, and leave as headers and carriers on the north edge. Fabric
 traffic takes the opposite path through the transmit queues, packing, the
 replay buffer and the transmit gearbox back to the south edge.
 
-The block is not yet signed off. The figures below come from run 10, the
-latest routed database, and name it. The outline will change in the next run,
-so the layout figures are kept in the tables of sections 2, 3 and 6 and in the
-run column of the other tables. The function, ports and registers are those of
-the Kamchatka-LNK Interface and the Kamchatka-LNK Link Layer Specification.
+The block is not yet signed off. The layout and timing figures below are
+those of run 10, the latest routed database, and are marked with it. The
+function, ports and registers are those of the Kamchatka-LNK Interface and
+the Kamchatka-LNK Link Layer Specification.
 
 2 Outline and pins
 ==================
@@ -41,14 +40,13 @@ Signal layers                   M2 to M7 (M1 in the cells)
 Supply straps                   M5 to M9, pins on M9
 =============================== ==============================
 
-The origin is the die's lower left corner, and the block is placed in R0 or
-MX so that the PHY edge faces south. The abstract view allows every
-orientation, but the pin sides and the keep-out assume this one.
+The origin is the die's lower left corner, and the pin sides below are
+those of the block placed in R0.
 
 2.2 Pin sides
 -------------
 
-Every signal pin is on the die edge, 0.024 um wide and 0.480 um deep, on the
+The signal pins are on the die edge, 0.024 um wide and 0.480 um deep, on the
 layers given below. The spans are those of run 10 and will move with the
 outline.
 
@@ -81,9 +79,9 @@ pins of lanes 3 and 4, for the PHY's shared PLL and its reference routing. The
 block has no cell, wire, pin or supply strap in it on any layer, and the M9
 straps above it start at y = 26 um. The abstract view leaves it free of
 obstructions on every layer, so the accelerator can route through it. The
-abstract's outline is still the whole rectangle, because the kit's
-technology LEF defines no ``OVERLAP`` layer for a notched footprint, so the
-PLL must be placed in the notch with the block's outline allowed to overlap
+abstract's outline is still the whole rectangle, since the kit's technology
+LEF defines no ``OVERLAP`` layer for a notched footprint. The PLL must
+therefore be placed in the notch with the block's outline allowed to overlap
 it.
 
 3 Supply
@@ -177,9 +175,9 @@ Reset            Domain       Effect of this reset alone
                               domain. The ring ports and registers other than ``LINK`` are
                               unaffected.
 ``rx_rst_nN``    rx_clkN      Clears lane N's elastic buffer and the lane alignment. The words of
-                              that lane are lost until two lane clock cycles after the release,
-                              and the lost flits are recovered by retry. ``fab_link_up`` stays
-                              high and no header or carrier is lost.
+                              that lane are written again from the third lane clock cycle after
+                              the release, and the lost flits are recovered by retry.
+                              ``fab_link_up`` stays high and no header or carrier is lost.
 ``ring_rst_n``   ring_clk     Returns the ring node to its reset state. ``ring_in_ready`` falls
                               at once and a frame held in the node is lost. The core keeps its
                               configuration and its traffic. The ring reset must reach every
@@ -229,12 +227,13 @@ Reset inputs                          none         path to the first   asynchron
 ===================================== ============ =================== ============== =======================
 
 An input budget is the delay after the clock edge at which the input may
-change (min) and by which it is stable (max). An output budget is the delay
-that the receiver needs after the output (max) and the hold it needs (min).
-In the scan shift mode ``test_mode``, ``scan_en`` and every reset are held
-at 1, every clock runs at 10 ns, and every port has a budget of 0 / 4,000 ps
-on its own clock. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every
-output carries 10 fF. Setup uncertainty is 30 ps and hold uncertainty 8 ps,
+change (min) and by which it is stable (max). An output budget is the time
+that the receiver needs before the next clock edge (max) and the hold that it
+needs after the edge (min).
+In the scan shift mode ``test_mode``, ``scan_en`` and the resets are held at
+1, the clocks run at 10 ns, and each port has a budget of 0 / 4,000 ps on its
+own clock. The inputs are driven by a ``BUFx2_ASAP7_75t_R`` and the outputs
+carry 10 fF. Setup uncertainty is 30 ps and hold uncertainty 8 ps,
 and cell and net delays are derated by 5% early and late.
 
 5.2 PHY receive
@@ -244,7 +243,7 @@ The PHY gives its data window at the block's lane clock pin. A received word
 may change 40 ps after the rising edge of ``rx_clkN`` at the pin and is
 stable 400 ps after it. The block meets setup and hold against that pin
 edge, so the delay of each lane clock tree is covered inside the block. The
-check (``make check-phy-rx``) times every lane from its clock pin on the
+check (``make check-phy-rx``) times each lane from its clock pin on the
 routed database with extracted parasitics. Its run 10 results are listed
 below.
 
@@ -262,10 +261,10 @@ gives the window at the pin, as the PHY delivers it.
 5.3 Crossings inside the block
 ------------------------------
 
-Every crossing between the lane clocks, ``core_clk`` and ``ring_clk`` is
+The crossings between the lane clocks, ``core_clk`` and ``ring_clk`` are
 inside the block, through Gray-coded pointers or two-flop synchronizers, and
-is bounded by ``set_max_delay`` with its hold check dropped. The accelerator
-needs no constraint between these clocks beyond declaring them
+are bounded by ``set_max_delay`` with their hold checks dropped. The
+accelerator needs no constraint between these clocks beyond declaring them
 asynchronous.
 
 6 SRAM macros
@@ -289,11 +288,11 @@ The replay macros stand on the west and east edges above the lane band, and
 the data buffer macros stand in back-to-back pairs under the north edge, each
 pair under the fabric pins of its direction.
 
-The macros have a typical timing and power view only, which serves every
-corner. The figures that rest on it are therefore estimates:
+The macros have a typical timing and power view only, which serves all
+corners. The figures that rest on it are therefore estimates:
 
-- timing through every macro, which carries a 10% derate early and late at
-  every corner in place of corner views,
+- timing through the macros, which carry a 10% derate early and late at
+  both corners in place of corner views,
 - the macro power of 72.5 mW of 114.1 mW (run 10, workload, typical) and
   its share of the static drop,
 - the lead of each macro clock pin over the registers that feed it, 7.6 to
@@ -303,40 +302,35 @@ corner. The figures that rest on it are therefore estimates:
 7 Scan
 ======
 
-In the scan shift mode ``test_mode`` and ``scan_en`` are held high and every
-clock runs at 100 MHz. ``test_mode`` bypasses each reset synchronizer with
-its raw reset input, and ``scan_en`` enables every clock gate. The tester
-holds every reset released while it shifts. Every flip-flop except the 20
-reset synchronizer flops is on one of 16 chains, from ``scan_in[i]`` to
-``scan_out[i]``. The synchronizer flops are left out because their reset is
-bypassed in test, and they are not observed by scan.
+In the scan shift mode ``test_mode`` and ``scan_en`` are held high and all
+clocks run at 100 MHz. ``test_mode`` bypasses each reset synchronizer with
+its raw reset input, and ``scan_en`` enables the clock gates. The tester
+holds the resets released while it shifts. All flip-flops except the 20
+reset synchronizer flops are on 16 chains, from ``scan_in[i]`` to
+``scan_out[i]``. The synchronizer flops are on no chain and are not tested by
+scan.
 
 A chain that changes clock domain does so through a ``DLLx1`` lockup latch
 (``scan_lockup_*``), which holds the data for half a cycle. The chains of run
 10 are listed below. An inverted chain delivers the complement of the bit
 shifted in.
 
-========= ================ ======== ======== ============================================
-Chains    Length (flops)   Lockups  Inverted Domains, in shift order
-========= ================ ======== ======== ============================================
-0         943              2        yes      ring_clk 196, rx_clk0 462, rx_clk1 285
-1         944              2        no       rx_clk1 177, rx_clk2 462, rx_clk3 305
-2         943              2        yes      rx_clk3 157, rx_clk4 462, rx_clk5 324
-3         944              2        no       rx_clk5 138, rx_clk6 462, rx_clk7 344
-4         943              1        yes      rx_clk7 118, core_clk 825
-5, 7      944              0        no       core_clk
-6, 8      943              0        yes      core_clk
-9         943              0        yes      core_clk
-10, 12    944              0        no       core_clk
-11, 13    943              0        yes      core_clk
-14        944              0        no       core_clk
-15        943              0        yes      core_clk
-========= ================ ======== ======== ============================================
+=================== ============== ======= ======== =========================================
+Chains              Length (flops) Lockups Inverted Domains, in shift order, with their flops
+=================== ============== ======= ======== =========================================
+0                   943            2       yes      ring_clk 196, rx_clk0 462, rx_clk1 285
+1                   944            2       no       rx_clk1 177, rx_clk2 462, rx_clk3 305
+2                   943            2       yes      rx_clk3 157, rx_clk4 462, rx_clk5 324
+3                   944            2       no       rx_clk5 138, rx_clk6 462, rx_clk7 344
+4                   943            1       yes      rx_clk7 118, core_clk 825
+5, 7, 10, 12, 14    944            0       no       core_clk
+6, 8, 9, 11, 13, 15 943            0       yes      core_clk
+=================== ============== ======= ======== =========================================
 
 The chains hold 15,095 flops with 9 lockup latches. They are stitched by
-location after placement, so their order and lengths will change with the
-next run. In the functional mode ``test_mode`` and ``scan_en`` must be held
-low. ``scan_out`` is driven by the chains only in the netlist, since the RTL
+location after global placement, so their order and lengths will change with
+the next run. In the functional mode ``test_mode`` and ``scan_en`` must be
+held low. ``scan_out`` is driven by the chains only in the netlist, since the RTL
 ties it low.
 
 8 Register ring
@@ -345,7 +339,7 @@ ties it low.
 The block is one node of the accelerator's daisy-chained register ring, on
 ``ring_clk`` at 100 MHz. Frames of two 32-bit words, a command and its data,
 enter at ``ring_in`` and leave at ``ring_out``, both valid/ready channels.
-The node answers a request whose hop count is 0 and passes every other frame
+The node answers a request whose hop count is 0 and passes other frames
 on, at most one frame every three ``ring_clk`` cycles (Kamchatka-LNK
 Interface, section 5). The registers are listed below.
 
@@ -353,7 +347,7 @@ Interface, section 5). The registers are listed below.
 Address  Name         Access  Reset          Content
 ======== ============ ======= ============== ==============================================
 ``0x00`` ``ID``       R       ``0x4C4E4B01`` Block identification
-``0x01`` ``CONFIG``   R/W     ``0x00000040`` Bits 7:0 retry request interval, in 4 cycles
+``0x01`` ``CONFIG``   R/W     ``0x00000040`` Bits 7:0 retry interval, in units of 4 cycles
 ``0x02`` ``STATUS``   R/W1C   ``0x00000000`` Sticky events, lane overflow to far-end restart
 ``0x03`` ``LINK``     R       ``0x00000000`` Link up and lanes aligned
 ======== ============ ======= ============== ==============================================
@@ -391,7 +385,8 @@ File                                         Content
                                              ``slow`` and ``fast``, which read without the project's scripts.
                                              The mean arrivals of section 4.1 are resolved into the port
                                              delays, which therefore count from the clock pins and differ by
-                                             corner
+                                             corner. The functional mode holds ``scan_en`` and ``test_mode``
+                                             at 0 and gives the PHY receive window at the lane clock pin
 ============================================ ==================================================================
 
 Fill and tap cells are left out of both netlists. They have no logic and no
@@ -402,16 +397,16 @@ only on the LEF views, because the macros' Liberty views have no supply pins.
 --------------
 
 ``make views`` builds the views from the routed database after ``make gds``,
-in about 14 minutes, and ``make check-views`` reads them back in about 4. The read-back loads the LEF and
-both Liberty views in OpenROAD, links the netlist with supply pins on the LEF
-views, and times the netlist with each SPEF and SDC in OpenSTA at each mode
-and corner. It fails on any error or warning, on a loaded net without
-parasitics and on an incomplete ``check_setup``. ``make check-views-fault``
-shows it failing on a SPEF from which one net was removed. To build the views
-of a copied flow tree without running the flow again, the GDS is named as old,
-for example ``make views WORK=/path/lnk_top -o
-/path/lnk_top/results/asap7/lnk_top/base/6_final.gds``. The results on run 10
-are recorded in Run 10: Hand-off Views, among the flow run records.
+in about 14 minutes, and ``make check-views`` reads them back in about 4. The
+read-back loads the LEF and both Liberty views in OpenROAD, links the netlist
+with supply pins on the LEF views, and times the netlist with each SPEF and
+SDC in OpenSTA at each mode and corner. It fails on any error or warning, on
+a loaded net without parasitics and on an incomplete ``check_setup``.
+``make check-views-fault`` shows it failing on a SPEF from which one net was
+removed. To build the views of a copied flow tree without running the flow
+again, the GDS is named as old, for example ``make views WORK=/path/lnk_top
+-o /path/lnk_top/results/asap7/lnk_top/base/6_final.gds``. The results on
+run 10 are recorded in Run 10: Hand-off Views, among the flow run records.
 
 10 Open items
 =============
@@ -422,8 +417,8 @@ the views are final:
 - The detailed route is capped at two passes and leaves 16 open nets and 127
   shorts (run 10b). The views carry them, so the read-back fails on the 16
   nets without parasitics.
-- Timed on the kit's own Liberty files, the shift-mode SDC leaves 11,607
-  endpoints without a check, most of them scan inputs, because of the
+- Timed on the kit's Liberty files as delivered, the shift-mode SDC leaves
+  11,607 endpoints without a check, most of them scan inputs, because of the
   ``when`` conditions on the clock gate cells' arcs (run 10). Sign-off reads
   copies without those conditions, and the accelerator's shift-mode timing
   must do the same.
