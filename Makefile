@@ -144,9 +144,10 @@ views: $(RESULTS)/6_final.gds
 
 .PHONY: check-views check-views-fault
 
-# Each view is read back in a session of its own, OpenROAD for the LEF and
-# Liberty and OpenSTA for the rest, without the project's SDC or the
-# sign-off scripts. Any error, warning or unannotated net fails.
+# Each view is read back in a session of its own, without the project's SDC
+# or the sign-off scripts. OpenROAD reads the LEF, the Liberty and the
+# netlist with supply pins, and OpenSTA times the netlist with each SPEF and
+# SDC. Any error, warning or unannotated net fails.
 VIEW_CHECKS = layout netlist_pg func_slow func_fast shift_slow shift_fast
 VIEW_LOGS   = $(VIEWS)/readback
 
@@ -169,7 +170,7 @@ check-views:
 
 # A copy of the views whose SPEF lacks one net, which the read-back must fail
 check-views-fault:
-	tests/cases/views_spef_missing_net.sh $(VIEWS)
+	env FLOW_HOME=$(FLOW_HOME) tests/cases/views_spef_missing_net.sh $(VIEWS)
 
 # ============================================================================
 # Supply feed points

@@ -69,10 +69,11 @@ for number, inst in enumerate(cells):
         unit[number] = PREFIX_UNIT[top]
 named = sum(1 for value in unit if value is not None)
 
-# Neighbours through signal nets
+# Synthesis keeps the unit in the names of flops alone, so the rest of the
+# cells are traced to a unit through the signal nets
 neighbours = [[] for _ in cells]
 for net in block.getNets():
-    if net.getSigType() not in ("SIGNAL",):
+    if net.getSigType() != "SIGNAL":
         continue
     members = [index_of[iterm.getInst().getName()] for iterm in net.getITerms()
                if iterm.getMTerm().getName() not in SHARED_PINS and iterm.getInst().getName() in index_of]

@@ -301,7 +301,8 @@ if {[regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] 
   fail "SPEF: $partial nets with partial parasitics"
 }
 
-# The resets are asynchronous inputs, bounded by set_max_delay alone
+# The resets are asynchronous inputs, bounded by set_max_delay with no input
+# delay
 set setup_report [string trim [captured {
   check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 }]]
@@ -315,14 +316,14 @@ foreach line [split $input_report "\n"] {
   }
 }
 if {$setup_report ne ""} {
-  puts $setup_report
+  puts [join [lrange [split $setup_report "\n"] 0 19] "\n"]
   fail "SDC: check_setup is not clean"
 }
 if {[llength $undelayed]} {
   fail "SDC: inputs without a delay: [lrange $undelayed 0 9]"
 }
 if {$setup_report eq "" && ![llength $undelayed]} {
-  puts "SDC: ${design}_${mode}_$corner.sdc, check_setup clean, resets bounded by set_max_delay"
+  puts "SDC: ${design}_${mode}_$corner.sdc, check_setup clean but for the resets' input delays"
 }
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
