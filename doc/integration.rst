@@ -327,7 +327,7 @@ Chains              Length (flops) Lockups Inverted Domains, in shift order, wit
 6, 8, 9, 11, 13, 15 943            0       yes      core_clk
 =================== ============== ======= ======== =========================================
 
-The chains hold 15,095 flops with 9 lockup latches. They are stitched by
+In run 10 the chains hold 15,095 flops with 9 lockup latches. They are stitched by
 location after global placement, so their order and lengths will change with
 the next run. In the functional mode ``test_mode`` and ``scan_en`` must be
 held low. ``scan_out`` is driven by the chains only in the netlist, since the RTL
@@ -423,11 +423,11 @@ the views are final:
   copies without those conditions, and the accelerator's shift-mode timing
   must do the same.
 - The routing, DRC, LVS, parasitics, clocks and electrical checks of
-  sign-off fail, and the block is not signed off.
+  sign-off fail on run 10, and the block is not signed off.
 - 8 register clock pins reach 66.9 ps of clock slew against 60 ps, and 43
-  data pins are over their slew limit at the slow corner.
+  data pins are over their slew limit at the slow corner (run 10).
 - ``scan_in[3]``, ``[8]``, ``[9]`` and ``[10]`` reach their first flop
-  without a port buffer.
+  without a port buffer (run 10).
 - The macro figures of section 6 are estimates until the macros have corner
   views.
 - The outline, pin spans, keep-out position, feed points, tree figures, port

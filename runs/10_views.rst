@@ -80,7 +80,7 @@ OpenSTA on the kit's Liberty files:
 
    SPEF: lnk_top_slow.spef, 1109 drivers unannotated, 1093 of them without a load
    FAIL  SPEF: 16 loaded nets without parasitics
-   SDC: lnk_top_func_slow.sdc, check_setup clean, resets bounded by set_max_delay
+   SDC: lnk_top_func_slow.sdc, check_setup clean but for the resets' input delays
    Timing: func at slow, setup 17.3 ps, hold 6.9 ps
 
 The 1,093 drivers without a load are the clock tree's dummy loads. The 16
