@@ -18,7 +18,7 @@ copied, and the views were built under the copy:
 
 The GDS is named as old (``-o``) because ``flow/eco.tcl`` changed after run
 10, so its checksum stamp differs and a plain ``make views`` would have run
-the flow again from the ECO stage. The build took 14 min 4 s in nine
+the flow again from the ECO stage. The build took 14 min 40 s in nine
 sessions of at most 4 threads and 1.5 GB, and the routed database was
 unchanged afterwards (``cmp`` against run 10's).
 
@@ -36,8 +36,8 @@ LEF obstructions    every layer from the implants to M9,    M1 to M7, each signa
                     188.797 um die, over the pins
 LEF supply pins     M9 straps, under an M9 obstruction      M9 straps, with the M8 straps as further
                                                             shapes
-Liberty             both corners in sessions of their own   the same, on the project's SDC, with
-                    on the flow's SDC                       its derates
+Liberty             both corners in sessions of their own   the same, on the project's SDC as
+                    on the flow's SDC                       sign-off reads it, ``scan_en`` free
 SDC                 the flow's, with ``scan_en`` free and   each mode at each corner, reference pins
                     reference pins, one file                resolved into numbers
 SPEF                the flow's, one file                    one file for each corner, the same
@@ -55,7 +55,7 @@ traced.
 3 Read-back
 ===========
 
-``make check-views`` ran in 3 min 59 s and failed on 4 of its 6 sessions.
+``make check-views`` ran in 4 min 9 s and failed on 4 of its 6 sessions.
 The layout session read the technology LEF, the abstract and both Liberty
 views in OpenROAD:
 
@@ -84,8 +84,9 @@ OpenSTA on the kit's Liberty files:
    Timing: func at slow, setup 17.3 ps, hold 6.9 ps
 
 The 1,093 drivers without a load are the clock tree's dummy loads. The 16
-loaded nets are the open nets that the capped detailed route left, the same
-16 that sign-off's parasitics check names. The results of the four timing
+loaded nets are the nets without wires in the routed database, left open by
+the capped detailed route, and sign-off's parasitics check counts 16 open
+nets as well. The results of the four timing
 sessions are listed below against sign-off's full run on the same database.
 
 =============== ============ ============ =================== ===================
@@ -112,10 +113,10 @@ files in which the clock gate cells' arcs have no ``when`` condition. With
 those copies in place of the kit's files, the shift SDC at the slow corner
 left no endpoint unchecked and gave +437.6 ps of setup slack, sign-off's
 figure, and +13.1 ps of hold slack, against sign-off's +6.9 ps. The hold
-difference was not traced. The same conditions move the mean arrivals
-resolved into the shift SDCs, which lie up to 12.3 ps from sign-off's
-(``rx_clk2`` 154.2 against 166.5 ps, ``core_clk`` 264.8 against 258.7 ps at
-the slow corner), against shift budgets of 4,000 ps.
+difference was not traced. The mean arrivals resolved into the shift SDCs
+also lie up to 12.3 ps from sign-off's (``rx_clk2`` 154.2 against 166.5 ps,
+``core_clk`` 264.8 against 258.7 ps at the slow corner), which was not traced
+either. The shift budgets are 4,000 ps.
 
 4 Bad input
 ===========
