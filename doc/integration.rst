@@ -295,9 +295,9 @@ corners. The figures that rest on it are therefore estimates:
   both corners in place of corner views,
 - the macro power of 72.5 mW of 114.1 mW (run 10, workload, typical) and
   its share of the static drop,
-- the lead of each macro clock pin over the registers that feed it, 7.6 to
-  69.6 ps at the slow corner (run 10), which covers most of the macro hold
-  time without hold buffers on its pins.
+- the early clock at each macro clock pin, 7.6 to 69.6 ps ahead of the
+  registers that feed the macro at the slow corner (run 10), which covers
+  most of the macro hold time without hold buffers on its pins.
 
 7 Scan
 ======
