@@ -194,7 +194,8 @@ signoff:
 	@failed=0; \
 	for step in "$(MAKE) --no-print-directory gds" \
 	            "$(MAKE) --no-print-directory views" \
-	            "$(SIGNOFF) -j $(NUM_CORES)" \
+	            "$(MAKE) --no-print-directory check-views" \
+	            "$(SIGNOFF) -j $(NUM_CORES) --record" \
 	            "env ODB_FILE=$(RESULTS)/6_final.odb FLOW_CONFIG=flow/config.mk REQUIRE_CHAINS=1 openroad -exit -no_splash scripts/check_floorplan.tcl" \
 	            "python3 scripts/scan_shift_sim.py --odb $(RESULTS)/6_final.odb --chains $(REPORTS)/scan_chains.rpt" \
 	            "$(MAKE) --no-print-directory checks CHECK_VT_ODB=$(RESULTS)/6_final.odb"; do \
