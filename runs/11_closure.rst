@@ -1,0 +1,103 @@
+======================================================
+Run 11: Scanned Outline, Chains by Leaf, Routed to End
+======================================================
+
+1 Purpose
+=========
+
+Run 11 rebuilt the design of commit ``09085d5`` from synthesis with the
+flow of commit ``188a88a`` and took it to sign-off. It made every change
+that run 10's misses and its marker map (``runs/10_marker_map.rst``)
+supported, in one run:
+
+- The scan flops are swapped in before the core is sized
+  (``PRE_FLOORPLAN_TCL``), so that 53% applies to the scanned netlist.
+- After the tree, the chains are stitched again by clock leaf, and every
+  scan input gets a port buffer.
+- Leaf clock nets whose estimated slow-corner slew passes 40 ps are split.
+- The flow leaves ``test_mode`` free as a static input, so that its fanout
+  is buffered.
+- The M3 and M4 pads of the grid's M2-to-M5 via stacks sit on the routing
+  tracks.
+- The detailed router runs to convergence on 10 threads.
+
+2 Outline
+=========
+
+With the swap ahead of the sizing, the floorplan database stands at 53.3%,
+and the die grew by 7.5%:
+
+=============================== ==================== ====================
+Figure                          Run 10               Run 11
+=============================== ==================== ====================
+Cells at the floorplan          9,145 um2 unscanned  10,362 um2 scanned
+Core                            184.73 x 141.75 um   191.92 x 147.15 um
+Die                             188.80 x 146.11 um   195.76 x 151.42 um
+Die area                        27,585 um2           29,642 um2
+Floorplan database              about 57%            53.3%
+=============================== ==================== ====================
+
+A 2 um margin gave a die of 195.96 x 151.62 um, 29,711 um2 against the
+29,700 allowed, so the margin is 1.9 um. The floorplan check now measures
+the floorplan database's own utilization and was seen to fail on a copy
+without one replay macro (48.30%).
+
+3 Scan chains by clock leaf
+===========================
+
+In run 10 none of the 3,539 chain neighbours on one leaf buffer had a hold
+buffer between them, while 7,362 of the 11,531 pairs across leaves had one.
+The second stitch orders each clock domain's leaves in a serpentine of their
+centroids and each leaf's flops as a nearest-neighbour path, keeps the 16
+chains at 943 or 944 flops, puts a lockup latch at each of the 9 changes of
+domain and leaves the 20 reset synchronizer flops off the chains:
+
+.. code-block:: text
+
+   [INFO FLW-0915] scan_stitch: 15095 flops on 16 chains by leaf, 9 lockup
+                   latches, 16 port buffers added
+   [INFO RSZ-0046] Found 1980 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2134 hold buffers.
+
+The figures below are counted on each run's global-routed database. Hold
+buffers are the instances that the repair names ``hold``, the macro input
+ones included, and scan wire is the Manhattan distance from each scan input
+back to the flop or latch that drives it.
+
+=============================== ==================== ====================
+Figure                          Run 10               Run 11
+=============================== ==================== ====================
+Hold endpoints after the tree   8,558                1,980
+Hold buffers after the tree     8,467                2,134
+Hold buffers at global route    8,780                2,200
+Cells                           76,348               69,822
+Cell area                       11,760 um2           11,100 um2
+Utilization with the macros     62.8%                55.9%
+Signal pins                     246,276              233,172
+Pins per um2 of free core       11.45                9.90
+Scan wire                       37.1 mm              62.5 mm
+Global route wire               628.4 mm             654.9 mm
+M2, M3, M4 usage                45.0, 42.3, 30.8%    43.6, 41.0, 30.5%
+M5, M6, M7 usage                11.7, 11.3, 0.7%     11.1, 10.6, 0.7%
+=============================== ==================== ====================
+
+Ordering by leaf nearly doubles the scan wire, because a gated subtree's
+leaves span tens of micrometres, but it removes about 6,500 cells and
+13,000 pins. Clock slew splits took 43 leaf nets. The hold margin of 10 ps
+stays, since run 10's worst hold path went from +9.4 ps after the tree to
++2.9 ps at sign-off.
+
+4 Detailed routing
+==================
+
+DETAILED_ROUTE_FIGURES
+
+5 Sign-off
+==========
+
+SIGNOFF_FIGURES
+
+6 Not checked
+=============
+
+NOT_CHECKED
