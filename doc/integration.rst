@@ -14,10 +14,12 @@ receive queues, and leave as headers and carriers on the north edge. Fabric
 traffic takes the opposite path through the transmit queues, packing, the
 replay buffer and the transmit gearbox back to the south edge.
 
-The block is not yet signed off. The layout and timing figures below are
-those of run 10, the latest routed database, and are marked with it. The
-function, ports and registers are those of the Kamchatka-LNK Interface and
-the Kamchatka-LNK Link Layer Specification.
+The block is not yet signed off. The outline, pin, supply strap, bump,
+macro and scan figures below are those of run 11, measured on its floorplan,
+placement and clock-tree databases. The figures that need a routed database
+or sign-off are still those of run 10, the latest routed database. Each
+figure is marked with its run. The function, ports and registers are those of
+the Kamchatka-LNK Interface and the Kamchatka-LNK Link Layer Specification.
 
 2 Outline and pins
 ==================
@@ -25,20 +27,25 @@ the Kamchatka-LNK Link Layer Specification.
 2.1 Outline
 -----------
 
-The outline of run 10 is listed below. The die carries a 2 um margin around
-the core on every side.
+The core is sized so that the scan-inserted cells and the macros fill 53% of
+it at the floorplan, with a die of 1.3:1. The flow sets a core margin of
+1.9 um, which the rounding to whole rows and sites widens a little on each
+edge, and the die must stay within the 29,700 um2 of the sign-off limits.
+The outline of run 11 is listed below.
 
-=============================== ==============================
-Figure                          Run 10
-=============================== ==============================
-Die                             188.797 x 146.109 um
-Die area                        27,585 um2
-Core, lower left and size       (2.052, 2.160), 184.734 x 141.750 um
-PHY keep-out                    x 79.399 to 109.399 um, y 0 to 25.000 um
-Placed utilization with macros  63.2%
+=============================== ======================================
+Figure                          Run 11
+=============================== ======================================
+Die                             195.763 x 151.420 um
+Die area                        29,642 um2
+Core, lower left and size       (1.944, 2.160), 191.916 x 147.150 um
+Core margin, W, E, S, N         1.944, 1.903, 2.160, 2.110 um
+PHY keep-out                    x 82.882 to 112.882 um, y 0 to 25.000 um
+Floorplan utilization           53.3%, scanned cells and macros
+Placed utilization with macros  53.5%
 Signal layers                   M2 to M7 (M1 in the cells)
 Supply straps                   M5 to M9, pins on M9
-=============================== ==============================
+=============================== ======================================
 
 The origin is the die's lower left corner, and the pin sides below are
 those of the block placed in R0.
@@ -47,19 +54,19 @@ those of the block placed in R0.
 -------------
 
 The signal pins are on the die edge, 0.024 um wide and 0.480 um deep, on the
-layers given below. The spans are those of run 10 and will move with the
+layers given below. The spans are those of run 11 and move with the
 outline.
 
 ====== ====== ====== ========================================= ===============================
-Edge   Layer  Pins   Groups, west to east or south to north    Span (run 10)
+Edge   Layer  Pins   Groups, west to east or south to north    Span (run 11)
 ====== ====== ====== ========================================= ===============================
-South  M5     544    Lanes 0 to 3, each its receive group of   x 2.12 to 77.24 um
+South  M5     544    Lanes 0 to 3, each its receive group of   x 2.12 to 80.75 um
                      35 pins then its transmit group of 33
-South  M5            Lanes 4 to 7, in the same order           x 111.52 to 186.64 um
-North  M5     356    Fabric receive, ``fab_rx_*``               x 2.12 to 92.27 um
-North  M5     3      ``core_rst_n``, ``core_clk``,              x 93.08 to 95.72 um
+South  M5            Lanes 4 to 7, in the same order           x 115.02 to 193.60 um
+North  M5     356    Fabric receive, ``fab_rx_*``               x 2.12 to 95.77 um
+North  M5     3      ``core_rst_n``, ``core_clk``,              x 96.54 to 99.23 um
                      ``fab_link_up``
-North  M5     356    Fabric transmit, ``fab_tx_*``              x 96.54 to 186.68 um
+North  M5     356    Fabric transmit, ``fab_tx_*``              x 100.00 to 193.64 um
 West   M4     34     ``test_mode``, ``scan_en``, ``scan_in``,   y 2.12 to 11.77 um
                      ``scan_out``
 West   M4     70     Register ring, with ``ring_clk``           y 12.06 to 32.17 um
@@ -68,21 +75,22 @@ West   M4     70     Register ring, with ``ring_clk``           y 12.06 to 32.17
 Each lane's receive group holds ``phy_rx_dataN[15:0]``, ``phy_rx_ctlN``,
 ``rx_clkN``, ``rx_rst_nN`` and ``phy_rx_dataN[31:16]`` in that order, so the
 lane clock sits in the middle of its data. The east edge has no pins. The
-drawing of the placed floorplan of run 10, with the units shaded and the pin
-groups marked, is ``runs/10_floorplan.png``.
+drawing of the placed floorplan of run 11, with the units shaded and the pin
+groups marked, is ``runs/11_floorplan.png``.
 
 2.3 PHY keep-out
 ----------------
 
 The keep-out is a notch of 30 x 25 um centred on the south edge, between the
-pins of lanes 3 and 4, for the PHY's shared PLL and its reference routing. The
-block has no cell, wire, pin or supply strap in it on any layer, and the M9
-straps above it start at y = 26 um. The abstract view leaves it free of
-obstructions on every layer, so the accelerator can route through it. The
-abstract's outline is still the whole rectangle, since the kit's technology
-LEF defines no ``OVERLAP`` layer for a notched footprint. The PLL must
-therefore be placed in the notch with the block's outline allowed to overlap
-it.
+pins of lanes 3 and 4, for the PHY's shared PLL and its reference routing.
+The block keeps every cell, pin and supply strap out of it, and routing
+obstructions on M1 to M9 close it to the block's wires. The four VDD and
+three VSS straps on M9 above it start at y = 26 um (run 11). The abstract
+view leaves it free of obstructions on every layer, so the accelerator can
+route through it. The abstract's outline is still the whole rectangle, since
+the kit's technology LEF defines no ``OVERLAP`` layer for a notched
+footprint. The PLL must therefore be placed in the notch with the block's
+outline allowed to overlap it.
 
 3 Supply
 ========
@@ -91,11 +99,13 @@ it.
 ---------------
 
 The block has one supply ``VDD`` and one ground ``VSS`` and no other domain.
-Their pins are the M9 straps, 17 of each net, 1.6 um wide at a 10.8 um pitch
-for each net, running north to south over the core. The M8 straps, 1.6 um
-wide at 5.4 um, carry only supply and are given in the abstract view as
-further shapes of the same pins. Signals stop at M7, so the accelerator can
-route over the block on M8 and M9 only where it avoids these straps.
+Their pins are the M9 straps, 18 of each net (run 11), 1.6 um wide at a
+10.8 um pitch for each net, running north to south over the core. Their
+centres run from x = 5.944 to 189.544 um on VDD and from x = 3.944 to
+187.544 um on VSS (run 11). The M8 straps, 1.6 um wide at 5.4 um, carry only
+supply and are given in the abstract view as further shapes of the same
+pins. Signals stop at M7, so the accelerator can route over the block on M8
+and M9 only where it avoids these straps.
 
 3.2 Feed points and drop
 ------------------------
@@ -104,13 +114,16 @@ Supply enters only at the bumps above the block. The bump array has a 40 um
 pitch with VDD and VSS in a checkerboard that starts half a pitch in from the
 die's lower left corner. Each bump is a 16 um pad over the M9 straps of its
 own net, and each such strap is fed at the pad's two edges and its centre
-line. The die of run 10 carries 10 bumps of each net, and the feed points are
-generated from the floorplan by ``make power-sources`` (Kamchatka-LNK Link
-Layer Specification, section 13.5).
+line. The feed points are generated from the floorplan by
+``make power-sources`` (Kamchatka-LNK Link Layer Specification, section
+13.5). The die of run 11 carries 20 bumps in five columns and four rows, 10
+of each net, with 48 feed points on VDD and 54 on VSS. The VDD bump centred at
+(100, 20) um stands over the keep-out, so it reaches its two straps only
+between y = 26 and 28 um.
 
 The block's share of the static drop limit is 3% of the supply on each net,
-from the feed points down to the cells. The drop of run 10 at the workload's
-activity is listed below.
+from the feed points down to the cells. The drop of run 10, on run 10's
+outline and feed points, at the workload's activity is listed below.
 
 =============================== ================ =================
 Figure                          Limit            Run 10
@@ -270,23 +283,30 @@ asynchronous.
 6 SRAM macros
 =============
 
-The block contains ten macros from the kit's fakeram views. Their placement
-in run 10 is listed below, with the lower left corner of each.
+The block contains ten macros from the kit's fakeram views, the
+``fakeram_256x128`` (16.72 x 84.00 um) of the replay buffer and the
+``fakeregfile_64x64`` (8.36 x 28.00 um) of the data buffers. Their placement
+in run 11 is listed below, with the lower left corner of each, west to east.
 
-======================================= ===================== ================ ====== ==================
-Instance                                Cell                  Size             Orient Lower left (run 10)
-======================================= ===================== ================ ====== ==================
-``u_replay.u_low.u_macro``              ``fakeram_256x128``   16.72 x 84.00 um MY     (2.052, 34.320)
-``u_replay.u_high.u_macro``             ``fakeram_256x128``   16.72 x 84.00 um R0     (170.046, 34.320)
-``u_rx_databuf.g_macro[0..3]``          ``fakeregfile_64x64`` 8.36 x 28.00 um  R0, MY x 31.428 to 84.598,
-                                                                                      y 113.136
-``u_tx_databuf.g_macro[0..3]``          ``fakeregfile_64x64`` 8.36 x 28.00 um  R0, MY x 104.274 to 157.390,
-                                                                                      y 113.136
-======================================= ===================== ================ ====== ==================
+======================================= ===================== ====== ====================
+Instance                                Cell                  Orient Lower left (run 11)
+======================================= ===================== ====== ====================
+``u_replay.u_low.u_macro``              ``fakeram_256x128``   MY     (1.944, 34.320)
+``u_rx_databuf.g_macro[0]``             ``fakeregfile_64x64`` R0     (32.238, 118.560)
+``u_rx_databuf.g_macro[1]``             ``fakeregfile_64x64`` MY     (40.598, 118.560)
+``u_rx_databuf.g_macro[2]``             ``fakeregfile_64x64`` R0     (70.416, 118.560)
+``u_rx_databuf.g_macro[3]``             ``fakeregfile_64x64`` MY     (78.776, 118.560)
+``u_tx_databuf.g_macro[2]``             ``fakeregfile_64x64`` R0     (108.648, 118.560)
+``u_tx_databuf.g_macro[3]``             ``fakeregfile_64x64`` MY     (117.008, 118.560)
+``u_tx_databuf.g_macro[0]``             ``fakeregfile_64x64`` R0     (146.826, 118.560)
+``u_tx_databuf.g_macro[1]``             ``fakeregfile_64x64`` MY     (155.186, 118.560)
+``u_replay.u_high.u_macro``             ``fakeram_256x128``   R0     (177.120, 34.320)
+======================================= ===================== ====== ====================
 
-The replay macros stand on the west and east edges above the lane band, and
-the data buffer macros stand in back-to-back pairs under the north edge, each
-pair under the fabric pins of its direction.
+Each data buffer instance is listed without its ``.u_regfile.u_macro``
+suffix. The replay macros stand on the west and east edges above the lane
+band, and the data buffer macros stand in back-to-back pairs under the north
+edge, each pair under the fabric pins of its direction.
 
 The macros have a typical timing and power view only, which serves all
 corners. The figures that rest on it are therefore estimates:
@@ -295,9 +315,12 @@ corners. The figures that rest on it are therefore estimates:
   both corners in place of corner views,
 - the macro power of 72.5 mW of 114.1 mW (run 10, workload, typical) and
   its share of the static drop,
-- the early clock at each macro clock pin, 7.6 to 69.6 ps ahead of the
-  registers that feed the macro at the slow corner (run 10), which covers
-  most of the macro hold time without hold buffers on its pins.
+- the early clock at each macro clock pin, 1.5 to 71.5 ps ahead of the
+  registers that feed the macro at the slow corner, on the clock-tree
+  database with estimated wires (run 11),
+- the hold buffers on the macro inputs where that lead is short, 441 on 409
+  of the 1,430 inputs after the tree, with 109 of them on
+  ``u_rx_databuf.g_macro[2]``, whose write clock leads by 1.5 ps (run 11).
 
 7 Scan
 ======
@@ -311,12 +334,13 @@ reset synchronizer flops are on 16 chains, from ``scan_in[i]`` to
 scan.
 
 A chain that changes clock domain does so through a ``DLLx1`` lockup latch
-(``scan_lockup_*``), which holds the data for half a cycle. The chains of run
-10 are listed below. An inverted chain delivers the complement of the bit
-shifted in.
+(``scan_lockup_*``), which holds the data for half a cycle. Each scan input
+drives its chain through a ``BUFx2`` port buffer (``scan_in_buffer_N``). The
+chains of run 11, on its clock-tree database, are listed below. An inverted
+chain delivers the complement of the bit shifted in.
 
 =================== ============== ======= ======== =========================================
-Chains              Length (flops) Lockups Inverted Domains, in shift order, with their flops
+Chains (run 11)     Length (flops) Lockups Inverted Domains, in shift order, with their flops
 =================== ============== ======= ======== =========================================
 0                   943            2       yes      ring_clk 196, rx_clk0 462, rx_clk1 285
 1                   944            2       no       rx_clk1 177, rx_clk2 462, rx_clk3 305
@@ -327,11 +351,16 @@ Chains              Length (flops) Lockups Inverted Domains, in shift order, wit
 6, 8, 9, 11, 13, 15 943            0       yes      core_clk
 =================== ============== ======= ======== =========================================
 
-In run 10 the chains hold 15,095 flops with 9 lockup latches. They are stitched by
-location after global placement, so their order and lengths will change with
-the next run. In the functional mode ``test_mode`` and ``scan_en`` must be
-held low. ``scan_out`` is driven by the chains only in the netlist, since the RTL
-ties it low.
+In run 11 the chains hold 15,095 flops with 9 lockup latches. They are
+stitched by location after global placement and again after the clock tree,
+where each domain's flops are ordered by clock leaf, so the order within a
+chain changes with every run. In the clock-tree database of run 11 the hold
+repair has put a hold buffer ahead of the port buffers of ``scan_in[0]`` and
+``scan_in[1]``.
+
+In the functional mode ``test_mode`` and ``scan_en`` must be held low.
+``scan_out`` is driven by the chains only in the netlist, since the RTL ties
+it low.
 
 8 Register ring
 ===============
@@ -397,10 +426,10 @@ only on the LEF views, because the macros' Liberty views have no supply pins.
 --------------
 
 ``make views`` builds the views from the routed database after ``make gds``,
-in about 14 minutes, and ``make check-views`` reads them back in about 4. The
-read-back loads the LEF and both Liberty views in OpenROAD, links the netlist
-with supply pins on the LEF views, and times the netlist with each SPEF and
-SDC in OpenSTA at each mode and corner. It fails on any error or warning, on
+in about 14 minutes, and ``make check-views`` reads them back in about 4
+(run 10). The read-back loads the LEF and both Liberty views in OpenROAD,
+links the netlist with supply pins on the LEF views, and times the netlist
+with each SPEF and SDC in OpenSTA at each mode and corner. It fails on any error or warning, on
 a loaded net without parasitics and on an incomplete ``check_setup``.
 ``make check-views-fault`` shows it failing on a SPEF from which one net was
 removed. To build the views of a copied flow tree without running the flow
@@ -411,12 +440,23 @@ run 10 are recorded in Run 10: Hand-off Views, among the flow run records.
 10 Open items
 =============
 
-The following items are open on run 10 and must be closed or accepted before
-the views are final:
+Run 11 makes the following changes, which its floorplan, placement and
+clock-tree databases already show:
 
-- The detailed route is capped at two passes and leaves 16 open nets and 127
-  shorts (run 10b). The views carry them, so the read-back fails on the 16
-  nets without parasitics.
+- Every scan input reaches its chain through a port buffer, where
+  ``scan_in[3]``, ``[8]``, ``[9]`` and ``[10]`` had none in run 10.
+- ``test_mode`` is left free in the flow's timing, so its fanout is
+  buffered. In the clock-tree database of run 11 the port drives one input
+  buffer, and a tree of 6 more buffers and inverters reaches its 20 gates.
+- The core is sized with the scan flops counted, and the outline of
+  section 2.1 is that of the scan-inserted netlist.
+
+The following items are open on run 10, the latest routed database, and
+must be closed or accepted before the views are final:
+
+- The detailed route of run 10b was capped at two passes and left 16 open
+  nets and 127 shorts. The views carry them, so the read-back fails on the
+  16 nets without parasitics.
 - Timed on the kit's Liberty files as delivered, the shift-mode SDC leaves
   11,607 endpoints without a check, most of them scan inputs, because of the
   ``when`` conditions on the clock gate cells' arcs (run 10). Sign-off reads
@@ -426,10 +466,9 @@ the views are final:
   sign-off fail on run 10, and the block is not signed off.
 - 8 register clock pins reach 66.9 ps of clock slew against 60 ps, and 43
   data pins are over their slew limit at the slow corner (run 10).
-- ``scan_in[3]``, ``[8]``, ``[9]`` and ``[10]`` reach their first flop
-  without a port buffer (run 10).
 - The macro figures of section 6 are estimates until the macros have corner
   views.
-- The outline, pin spans, keep-out position, feed points, tree figures, port
-  delays at the pins, macro positions and chains will change with the next
-  run, and the views and this datasheet must be rebuilt from it.
+- The tree figures, port delays at the pins, drop, power and PHY receive
+  slack above are those of run 10 and must be taken again from run 11's
+  sign-off. The views are those of run 10 and must be rebuilt from run 11's
+  routed database.
