@@ -90,7 +90,44 @@ stays, since run 10's worst hold path went from +9.4 ps after the tree to
 4 Detailed routing
 ==================
 
-DETAILED_ROUTE_FIGURES
+The detailed router ran without a pass cap on 10 threads. Its first pass
+left about as many markers as run 10's did, and its second pass, which
+shared the machine with a 4-thread placement for section 5, took longer:
+
+=============================== ==================== ====================
+Figure                          Run 10, 12 threads   Run 11, 10 threads
+=============================== ==================== ====================
+Pin access                      4 min 51 s           6 min 22 s
+First pass, elapsed             48 min               59 min
+First pass, processor time      8 h 50 min           9 h 19 min
+Markers after the first pass    27,874               28,288
+Second pass, elapsed            58 min               1 h 19 min
+Second pass, processor time     10 h 42 min          12 h 35 min
+Markers after the second pass   3,518                3,006
+Peak memory                     31.4 GB              31.6 GB
+=============================== ==================== ====================
+
+The marker mix after the first pass barely moved. The on-grid stack pads
+halved the M3 spacing markers (1,545 to 716), but the M2 end-of-line
+keep-out (7,305 to 7,431), recheck (5,630 to 5,926) and shorts (2,615 to
+2,874) stayed:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 28288.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4  ...
+   Metal Spacing       23    622      0    716      0    378      0  ...
+   Recheck             33   5926      0   3896      0    824      0  ...
+   Short                0   2874    138    712     35    256     15  ...
+   eolKeepOut           0   7431      0   1056      0    555      0  ...
+   [INFO DRT-0267] cpu time = 09:19:03, elapsed time = 00:59:12,
+                   memory = 25365.34 (MB), peak = 27070.47 (MB)
+
+Removing 6,500 cells and 13,000 pins and enlarging the core by 7.5% did
+not lower the router's work. With tens of thousands of markers after the
+first pass again, the route was stopped 10% into its third pass, and the run went back to
+placement (section 5).
+Run 11 has no routed database, and no sign-off run was made on it.
 
 5 Sign-off
 ==========

@@ -51,21 +51,22 @@ router's after its third pass, with the run not yet ended.
 2 RTL freeze
 ============
 
-The RTL is frozen at commit ``09085d5``, the RTL of runs 07, 09 and 10. No
-run called for an RTL change, and the rtl check's failure on run 09 was
+The RTL is frozen at commit ``09085d5``, the RTL of runs 07 and 09 to 11.
+No run called for an RTL change, and the rtl check's failure on run 09 was
 cured in synthesis (run 10). From here on an RTL change needs a reason from a
 report, a review or a failing test, given in its commit. The outline that
-the frozen netlist gives at the 53% starting utilization is listed below,
-from run 10's synthesis, which keeps every flop.
+the frozen netlist gives at the 53% starting utilization of the scanned
+netlist is listed below, from run 11.
 
 =============================== ==================
 Figure                          Value
 =============================== ==================
+Scanned cell area               10,362 um2
 Macro area                      4,682 um2
-Core                            184.73 x 141.75 um
-Die, with a 2 um margin         188.80 x 146.11 um
-Die area                        27,585 um2
+Core                            191.92 x 147.15 um
+Die, with a 1.9 um margin       195.76 x 151.42 um
+Die area                        29,642 um2
 =============================== ==================
 
-Run 09's synthesis, with merged flops, gave a die of 188.72 x 146.05 um
-(27,562 um2).
+Run 10 sized the core before the scan swap, which gave a die of 188.80 x
+146.11 um (27,585 um2), about 7% smaller.

@@ -7,49 +7,63 @@ with 96-bit headers and 256-bit carriers. It is built flat as `lnk_top` in
 ASAP7 at a 1.0 GHz core clock, with about 65,000 synthesized cells and ten
 SRAM macros, by OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed layout of run 10, M3 to M6](runs/10_routed.png)
+![Placed floorplan of run 11, cells shaded by unit](runs/11_floorplan.png)
 
-The PHY lanes enter on the south edge on both sides of the PLL keep-out, the
-fabric ports leave on the north edge, and the two replay macros stand on the
-east and west edges.
+The PHY lanes enter on the south edge on both sides of the PLL keep-out and
+feed the elastic buffers along that edge. Received traffic climbs the west
+half through alignment, CRC and the receive queues to the fabric receive
+pins on the north edge, and fabric traffic comes down the east half through
+the transmit queues, packing, replay and the transmit gearbox to the lanes.
+The two replay macros stand on the east and west edges and the four pairs of
+data buffer macros under the fabric pins. The routed layout of run 10 is in
+`runs/10_routed.png`.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit `09085d5`. Run 10
-built it with the flow of commit `ee745e0` from synthesis to a routed,
-filled database and a GDS, and one full sign-off run in both modes was made
-on it. Its ECO stage still extracted parasitics in the session that wrote
-the database, which `ee745e0` changed (`runs/10_routed.rst`, section 7). The detailed
-router is capped at two passes, which leaves 3,518 of its markers, so the
-routed database has shorts and opens, and routing, DRC and LVS fail. Every
-miss is listed in `signoff/pending` and below.
+The design is not signed off, and release 1.0 has not been made. The RTL is
+frozen at commit `09085d5`. The last routed database and the last full
+sign-off run are run 10's (flow of commit `ee745e0`, SIGNOFF FAIL with 21
+checks passed, `runs/signoff.csv`). Run 11 rebuilt the design with the flow
+of commit `188a88a`: the core is now sized with the scan flops counted, the
+chains are stitched again by clock leaf after the tree, slow clock leaves
+are split, `test_mode` and every scan input are buffered, and the router
+runs without a cap. Its router still left 28,288 markers after the first
+pass and 3,006 after the second, about as many as run 10's, so the route was
+stopped and the run went back to placement (`runs/11_closure.rst`). Run 12a
+places the same floorplan at a lower density to test whether the local pin
+density sets the router's cost. Figures below come from run 10 unless
+another run is named.
 
 | Item | State |
 | --- | --- |
 | Specification, interface, review table, protocol models | closed |
 | RTL, full size, `EB_DEPTH` 12 | frozen at `09085d5` |
 | Testbench on RTL: 12 runs, coverage, mutants | closed, in CI |
-| Netlist against RTL (rtl check) | passes on run 10 after keeping flops apart in synthesis |
-| Constraints, floorplan, pins, macros, power grid, scan | closed |
-| Clock trees and hold repair | closed, core_clk 304.0 ps routed; 8 pins over the clock slew limit |
-| Detailed route | 3,518 router markers after two passes, open |
-| ECO stage, fill, GDS, hand-off views | done in run 10 |
+| Netlist against RTL (rtl check) | passes on run 10 |
+| Constraints, floorplan, pins, macros, power grid, scan | closed; outline of run 11 |
+| Clock trees and hold repair | closed; chains by leaf cut the hold buffers from 8,467 to 2,134 after the tree (run 11) |
+| Detailed route | open: about 3,000 markers after two passes of about an hour each (runs 10, 11) |
+| ECO stage | can add and resize cells (`runs/11_eco.rst`), not yet shown on the block |
+| Fill, GDS, hand-off views and their read-back | built and read back on run 10 (`runs/10_views.rst`) |
+| Integration notes | `doc/integration.rst`, figures of runs 10 and 11 |
 | Full sign-off run in both modes | made on run 10, misses listed below |
 
 ## Targets and results
 
-Each figure names the run that made it. Run 10's sign-off figures come from
-one full run, `signoff run signoff/lnk_top.toml --record`
-(`runs/signoff.csv`), which gave SIGNOFF FAIL with 21 checks passed.
+Each figure names the run that made it. Run 10 is the flow of commit
+`ee745e0` and run 11 that of commit `188a88a`, both on the RTL of
+`09085d5`. Run 10's sign-off figures come from one full run, `signoff run
+signoff/lnk_top.toml --record` (`runs/signoff.csv`), which gave SIGNOFF
+FAIL with 21 checks passed.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput, lesser direction | at least 930 half-flits per 1,000 cycles | 937 | bench `workload`, run 10 sign-off |
-| Receive latency | at most 8 cycles | 7 | `make check-latency`, run 10 |
+| Receive latency | at most 8 cycles | 7 | `make check-latency`, run 11 |
 | Transmit latency | at most 10 cycles | 8 | bench `latency`, run 10 sign-off |
 | Lost or corrupted flits with 4 ns skew, ±300 ppm, CRC errors, resets | none | none in 12 runs | bench, all runs |
 | Line and branch coverage | at least 90% | 99.3% and 99.0% | run 10 sign-off, in CI |
-| Mutants caught, all and control | 85% and 70% | 86.7% and 90.0% | run 10 sign-off, in CI |
+| Mutants caught, all and control | 85% and 70% | 90.0% and 95.0% | sign-off `--only` run on commit `93f47ca`, in CI |
 | Gate simulation, synthesized and routed netlists | every run from 4 starts | 24 of 24 | run 10 sign-off |
 | Equivalence and netlist against RTL | proved | pass (64 of 47,452 rtl points on random cycles) | run 10 sign-off |
 | Structure and crossings | no unlisted latch or crossing | pass | run 10 sign-off |
@@ -64,53 +78,51 @@ one full run, `signoff run signoff/lnk_top.toml --record`
 | Static IR drop at the bumps | at most 3% per rail | 2.69% VDD, 2.86% VSS | run 10 sign-off |
 | Power, workload, typical corner | none | 114.1 mW (72.5 mW of it the macros) | run 10 sign-off |
 | PHY receive setup and hold from the lane clock pin, extracted | 0 | +329.8 ps setup (slow), +11.9 ps hold (fast) | `make check-phy-rx`, run 10 |
-| Control outputs known after reset, four-state | all | 15 of 15, synthesized netlist | `make check-four-state`, run 10 |
+| Control outputs known after reset, four-state | all | 15 of 15, synthesized netlist | `make check-four-state`, run 11 |
 | Scan shift through every chain | every chain | 16 of 16 chains | `scripts/scan_shift_sim.py`, run 10 |
-| Floorplan and scan targets | `scripts/check_floorplan.tcl` | 7 of 7 on the routed database | run 10 |
+| Floorplan and scan targets | `scripts/check_floorplan.tcl` | 8 of 8 on the placed database, starting utilization 53.27% | run 11 |
 | Routing, DRC, LVS | clean | 2,624 routing items, 46 DRC markers, 127 shorts, 16 opens (fail) | run 10b, `signoff/pending` |
-| Outline at 53% starting utilization | -- | 188.80 x 146.11 um, 27,585 um2 | run 10 |
+| Outline at 53% starting utilization of the scanned netlist | die area at most 29,700 um2 | 195.76 x 151.42 um, 29,642 um2 | run 11, floorplan check |
 
-Cell area is 11,760 um2 without fill and taps, 63.2% of the core with the
-macros. Hold repair adds about 8,500 buffers, nearly one for each
-flop-to-flop scan shift path.
+In run 10, cell area was 11,760 um2 without fill and taps, 63.2% of the
+smaller core with the macros, and hold repair added about 8,500 buffers. In
+run 11 the cell area at global route is 11,100 um2, 55.9% of the core, with
+2,200 hold buffers.
 
 ## Open items
 
-- Detailed routing is capped at two passes (`ROUTE_ITERATIONS` in the
-  Makefile), because each pass takes 48 to 58 minutes on 12 threads. Run 10
-  kept 3,518 router markers, which give 16 open nets, 121 shorts and the
-  routing, DRC, LVS and parasitics misses in `signoff/pending`. A routed
-  database free of markers needs more passes or a cure for their cost.
-- Run 10's ECO stage extracted parasitics in the session that wrote the
-  routed database, which dropped the router's patches and added 20,681 M2
-  minimum-area and 15,499 V1 enclosure faults. `flow/eco.tcl` now extracts
-  in a session of its own. Run 10b took run 10's routed database through
-  that ECO stage on a copy and ran routing, DRC, LVS, parasitics, slack,
-  clocks and electrical on it: 2,624 routing items and 46 DRC markers
-  beyond a stock block's remain, against 32,990 and 17,176 in run 10, with
-  slack unchanged in both modes. The other checks of the full run were not
-  repeated on it.
-- An ECO that adds or resizes cells sends their nets back to the router,
-  whose first pass from the routed database counted over a million faults
-  (run 10). The ECO stage therefore repairs setup by Vt swaps alone and
-  holds the hold buffers; a repair that needs new cells is not yet possible.
-- 8 register clock pins reach 66.9 ps of clock slew at the typical corner
-  against 60 ps, 43 data pins are over their slew limit at the slow corner,
-  and scan_in[3], [8], [9] and [10] have no port buffer (`signoff/pending`).
-- About 7,700 of the 8,500 hold buffers drive a scan input. The chains are
-  stitched before the tree exists, so neighbours on a chain often hang on
-  different leaf buffers. Reordering the chains by leaf after the tree would
-  remove most of them, which was not tried.
-- The mutant bar is met with little margin (86.7% of 85%). Of the
-  survivors, a reset synchronizer stage, two logic terms whose outputs
-  nothing reads and a condition that holds only in the first cycle after
-  reset were judged unobservable at the ports by reading the RTL, and two
-  control survivors need runs longer than the bench allows.
+- Detailed routing: OPEN_ROUTE
+- The ECO stage can now add and resize cells. Run 10's million router
+  faults came from extracting parasitics in the session that then routed,
+  which rewrote every wire and dropped the router's patches, not from the
+  edits (`runs/11_eco.rst`). The stage locks unchanged cells while it
+  legalizes and counts the nets and markers around its router pass. It was
+  shown adding 19 hold buffers on a small block, where it also rerouted 38
+  untouched neighbours, and a routed cell addition on `lnk_top` has not yet
+  been made, since one router pass over the block needs about 27 GB.
+- The flow's own setup figure reads about -3.1 ns after the tree, on 18
+  paths from `test_mode` to the ring outputs: the flow bounds the free
+  `test_mode` by 1 ns, which against the ring outputs' 4 ns output delay
+  gives a negative requirement. Sign-off holds `test_mode` low and sees no
+  such path, and the ECO stage repairs as sign-off times.
+- Mutants: 90.0% of all and 95.0% of control mutants are caught (sign-off
+  `--only` run on commit `93f47ca`), against 85% and 70%. Full-window
+  replays in the `replays` run and lane resets released as a marker
+  arrives in the `lane_reset` run now catch a replay kind mutant and a lane
+  reset synchronizer mutant that survived run 10. Of the four survivors,
+  `kind_init` in `lnk_rx_unpack` feeds only `rx_event.live`, which the
+  transmit side reads for idle flits alone, where `kind_init` is 0, and the
+  test `slot == SLOT_FILL` in the transmit gearbox holds whenever
+  `fill_left` does, so both mutants are equivalent. Both terms are read, so
+  the RTL keeps them. The reset of `read_count_seen` in the elastic buffer
+  counts only after a write-side reset of one lane clock edge, which needs
+  a core reset pulse that no core clock edge samples, and a skip counted as
+  lost at a full buffer differs only in the cycle before a stalled buffer
+  drains, where the next word overflows the buffer in the design as well.
 - The own four-state check runs on the synthesized netlist, because Icarus
   cannot read the packed array parameters of the CRC units.
 - The macros are modelled by the kit's fakeram views with typical timing
-  only, so their power (72.5 mW of the 114.1 mW) and the drop they cause
-  are estimates.
+  only, so their power and the drop they cause are estimates.
 
 ## Building and testing
 
