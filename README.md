@@ -91,7 +91,14 @@ run 11 the cell area at global route is 11,100 um2, 55.9% of the core, with
 
 ## Open items
 
-- Detailed routing: OPEN_ROUTE
+- Detailed routing is open. Each of the router's first two passes takes
+  about an hour on 10 or 12 threads and leaves about 28,000 and then 3,000
+  markers (runs 10 and 11). Cutting 6,500 cells and 13,000 pins and
+  enlarging the core did not change that, because the placer packs every
+  region to the same local density (`PLACE_DENSITY` 0.62), so the pins per
+  um2 where the cells stand did not fall. Run 12a tests a lower density
+  (`runs/11_closure.rst`, section 5). Run 10's routed database keeps 16
+  open nets and 127 shorts, and routing, DRC, LVS and parasitics fail on it.
 - The ECO stage can now add and resize cells. Run 10's million router
   faults came from extracting parasitics in the session that then routed,
   which rewrote every wire and dropped the router's patches, not from the
