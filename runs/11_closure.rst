@@ -129,12 +129,68 @@ first pass again, the route was stopped 10% into its third pass, and the run wen
 placement (section 5).
 Run 11 has no routed database, and no sign-off run was made on it.
 
-5 Sign-off
-==========
+5 Local density (run 12a)
+=========================
 
-SIGNOFF_FIGURES
+The placer spreads cells to ``PLACE_DENSITY`` (0.62) and leaves the rest
+of the core empty, so the larger core and the missing hold buffers did not
+lower the density where the cells stand. Run 12a placed run 11's floorplan
+database again with ``PLACE_DENSITY`` 0.50 (on make's command line, flow
+otherwise unchanged) and took it through the tree and global routing. The
+5 um tiles with at least a tenth of their area in cells compare as follows,
+counted on each run's placed database:
 
-6 Not checked
+=============================== ========= ========= =========
+Figure                          Run 10    Run 11    Run 12a
+=============================== ========= ========= =========
+Tiles with cells                793       814       941
+Cell density, median            0.56      0.56      0.47
+Cell density, 90th percentile   0.63      0.63      0.52
+Cell density, 99th percentile   0.71      0.72      0.59
+Pins per um2, median            13.2      13.1      10.8
+Pins per um2, 90th percentile   15.5      15.4      12.7
+Pins per um2, 99th percentile   17.6      17.6      14.5
+=============================== ========= ========= =========
+
+A placement with one site of padding on each side of every cell (run 12b,
+placed only) gave a median of 0.49 and 11.5 pins per um2. Run 12a's global
+route has no overflow, but spreading raised the wire from 654.9 to 692.2 mm
+and M2 and M3 usage from 43.6 and 41.0% to 49.6 and 44.9%. After the tree
+its setup slack, estimated from placement with ``test_mode`` and
+``scan_en`` held low, was -43.6 ps against run 11's -27.5 ps, before the
+repair at global routing. Its detailed route was started with the same 10
+threads once run 11's was stopped:
+
+RUN_12A_ROUTE
+
+6 Checks on run 11
+==================
+
+Run 11 has no routed database. On its global-routed database the scan
+shift simulation passed on all 16 chains, and ``signoff run --only
+size,equiv,rtl,structure,crossings,gatesim`` passed every check:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 49 s
+   PASS  structure    7 of 7 items passed, 54 s
+   PASS  equiv        6 of 6 items passed, 172 s
+   PASS  crossings    8 of 8 items passed, 214 s
+   PASS  rtl          7 of 7 items passed, 695 s
+   PASS  gatesim      24 of 24 items passed, 1070 s
+
+The floorplan check passed 8 of 8 on the placed database, and the
+four-state and latency checks passed on run 11's synthesized netlist and
+the RTL. The flow's own setup figure reads -3.1 ns after the tree, on 18
+paths to the ring outputs that only the flow times: it bounds the free
+``test_mode``, and the reset ports behind the bypass that it opens, by
+1 ns against the ring outputs' 4 ns output delay.
+
+7 Not checked
 =============
 
-NOT_CHECKED
+No detailed route of run 11 or run 12a ended, so neither has a routed
+database, GDS, views or sign-off run, and the clock slew split, the
+buffered ``test_mode`` and the scan port buffers have not been judged by
+sign-off. The hold margin was kept, not measured again. Run 12b was not
+taken beyond placement.

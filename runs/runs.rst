@@ -26,6 +26,8 @@ Run   Design                       Stage         WNS (ps)  TNS (ns)  Hold (ps) O
 09    RTL 09085d5, full pass       detail route  -6.2      -0.006    +9.4      0         2,413 16,562
 10    RTL 09085d5, routed, GDS     sign-off      +17.2     0         +2.9      0         3,518 16,442
 10b   run 10, ECO extraction apart part sign-off +17.2     0         +2.9      0         3,518 16,442
+11    RTL 09085d5, chains by leaf  detail route  -18.2     -0.023    --        0         3,006 15,782
+12a   run 11, density 0.50         detail route  -42.6     -0.084    --        0         R12A  15,862
 ===== ============================ ============= ========= ========= ========= ========= ===== ==========
 
 Run 06 tried the clock tree settings and the macro clock hook and was not
@@ -42,6 +44,15 @@ the router's after the two passes that the flow allows. Its area is the
 placed cell area without fill and taps (11,760 um2) and the macros. Run 10b
 is run 10's routed database taken through the ECO stage that extracts in a
 session of its own, with part of sign-off run on it.
+
+Runs 11 and 12a stopped in detailed routing and have no routed database.
+Their WNS and TNS are estimated from placement on the global-routed
+database with ``test_mode`` and ``scan_en`` held low, as sign-off holds
+them, because the flow's own figure (-3.1 ns) is on paths that only the flow
+times (``runs/11_closure.rst``, section 6). Hold was not timed one corner at
+a time, so it is left out. Their DRC count is the router's after its second
+pass (run 11) and its first pass (run 12a), and their area is the cell
+area at global routing and the macros.
 
 Run 09's WNS is that of the flow after global routing, on a path from
 ``scan_en`` that only the flow times in the functional mode. With ``scan_en``

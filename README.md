@@ -108,10 +108,13 @@ run 11 the cell area at global route is 11,100 um2, 55.9% of the core, with
   untouched neighbours, and a routed cell addition on `lnk_top` has not yet
   been made, since one router pass over the block needs about 27 GB.
 - The flow's own setup figure reads about -3.1 ns after the tree, on 18
-  paths from `test_mode` to the ring outputs: the flow bounds the free
-  `test_mode` by 1 ns, which against the ring outputs' 4 ns output delay
-  gives a negative requirement. Sign-off holds `test_mode` low and sees no
-  such path, and the ECO stage repairs as sign-off times.
+  paths to the ring outputs (run 11). The flow bounds the free `test_mode`,
+  and the reset ports behind the bypass that it opens, by 1 ns, which
+  against the ring outputs' 4 ns output delay gives a negative requirement.
+  Sign-off holds `test_mode` low and sees no such path, and the ECO stage
+  repairs as sign-off times. Ending the bounds at the registers also
+  changes the reset ports' constraint that sign-off reads, so it was left
+  for the next run. The timing-driven placer saw the same figure.
 - Mutants: 90.0% of all and 95.0% of control mutants are caught (sign-off
   `--only` run on commit `93f47ca`), against 85% and 70%. Full-window
   replays in the `replays` run and lane resets released as a marker
