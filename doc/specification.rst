@@ -778,8 +778,10 @@ second stitch cut the hold endpoints after the tree from 8,558 to 2,113 and
 the hold buffers from 5,003 to 643, for 28 mm more scan wire. The platform bars its HB delay cells, which repair would
 otherwise use for hold, so the hook after the tree frees them for that
 repair. A setup violation that remains on the routed database is repaired by the
-ECO stage (``flow/eco.tcl``) with Vt swaps alone, which keep every wire,
-since the router's pass from the routed database over resized cells failed
-(run 10). The parasitics for that repair are extracted in a session of
-their own, because extraction drops the router's patches from the database
-it runs in.
+ECO stage (``flow/eco.tcl``) with Vt swaps first, which keep every wire, and
+hold by delay cells where it is short. New and resized cells are legalized
+with every other cell locked, their nets lose their wires and are routed
+again. The parasitics for the repair are extracted in a session of their
+own, because extraction rewrites every wire of the database it runs in and
+drops the router's patches, after which the router finds faults at nearly
+every wire end (over a million in run 10's first ECO).
