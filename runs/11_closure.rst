@@ -161,7 +161,27 @@ its setup slack, estimated from placement with ``test_mode`` and
 repair at global routing. Its detailed route was started with the same 10
 threads once run 11's was stopped:
 
-RUN_12A_ROUTE
+=============================== ==================== ====================
+Figure                          Run 11               Run 12a
+=============================== ==================== ====================
+Pin access                      6 min 22 s           6 min 7 s
+First pass, elapsed             59 min               55 min
+First pass, processor time      9 h 19 min           8 h 35 min
+Markers after the first pass    28,288               25,820
+M2 end-of-line keep-out         7,431                7,626
+M2 and M3 recheck               5,926 and 3,896      4,876 and 2,972
+M2 shorts                       2,874                2,962
+Peak memory, first pass         27.1 GB              27.3 GB
+=============================== ==================== ====================
+
+A fifth less local pin density took 9% off the first pass's markers and 8%
+off its processor time, with the M2 end-of-line and short markers
+unchanged. The local density is therefore not what holds the router near an
+hour a pass. The M2 markers follow the M2 load as well (``runs/10_marker_map.rst``),
+and the spread placement raised that load, so the next trial is a larger
+global-route reserve on M2 and M3 with the spread placement, which moves
+wire to M4 to M7 (below a third used). Run 12a's second pass had not ended
+when the session closed, so it has no routed database.
 
 6 Checks on run 11
 ==================

@@ -12,23 +12,23 @@ estimated wires until the clock tree is built. Overflow is the share of
 placer tiles over routing capacity until global routing has run. Area is the
 placed cell and macro area.
 
-===== ============================ ============= ========= ========= ========= ========= ===== ==========
-Run   Design                       Stage         WNS (ps)  TNS (ns)  Hold (ps) Overflow  DRC   Area (um2)
-===== ============================ ============= ========= ========= ========= ========= ===== ==========
-01    stand-in top, real ports     detail place  -466.4    -426.9    -19.9     3.0%      --    12,707
-02    RTL, EB_DEPTH 16             detail place  -600.8    -18.5     -16.9     2.8%      --    14,671
-03    RTL, EB_DEPTH 12, scan       detail place  +9.3      0         -11.3     2.9%      --    15,106
-04    RTL, CI from clean checkout  global place  --        --        --        2.9%      --    15,104
-05    run 03, power grid trials    detail place  +9.3      0         -11.3     2.9%      --    15,106
-06    RTL a1f8697, macro clocks    clock tree    --        --        --        --        --    --
-07    RTL 09085d5, tree and repair global route  -13.8     -0.027    +10.0     0         --    16,450
-08    run 07, detailed route       detail route  --        --        --        --        5,811 16,450
-09    RTL 09085d5, full pass       detail route  -6.2      -0.006    +9.4      0         2,413 16,562
-10    RTL 09085d5, routed, GDS     sign-off      +17.2     0         +2.9      0         3,518 16,442
-10b   run 10, ECO extraction apart part sign-off +17.2     0         +2.9      0         3,518 16,442
-11    RTL 09085d5, chains by leaf  detail route  -18.2     -0.023    --        0         3,006 15,782
-12a   run 11, density 0.50         detail route  -42.6     -0.084    --        0         R12A  15,862
-===== ============================ ============= ========= ========= ========= ========= ===== ==========
+===== ============================ ============= ========= ========= ========= ========= ====== ==========
+Run   Design                       Stage         WNS (ps)  TNS (ns)  Hold (ps) Overflow  DRC    Area (um2)
+===== ============================ ============= ========= ========= ========= ========= ====== ==========
+01    stand-in top, real ports     detail place  -466.4    -426.9    -19.9     3.0%      --     12,707
+02    RTL, EB_DEPTH 16             detail place  -600.8    -18.5     -16.9     2.8%      --     14,671
+03    RTL, EB_DEPTH 12, scan       detail place  +9.3      0         -11.3     2.9%      --     15,106
+04    RTL, CI from clean checkout  global place  --        --        --        2.9%      --     15,104
+05    run 03, power grid trials    detail place  +9.3      0         -11.3     2.9%      --     15,106
+06    RTL a1f8697, macro clocks    clock tree    --        --        --        --        --     --
+07    RTL 09085d5, tree and repair global route  -13.8     -0.027    +10.0     0         --     16,450
+08    run 07, detailed route       detail route  --        --        --        --        5,811  16,450
+09    RTL 09085d5, full pass       detail route  -6.2      -0.006    +9.4      0         2,413  16,562
+10    RTL 09085d5, routed, GDS     sign-off      +17.2     0         +2.9      0         3,518  16,442
+10b   run 10, ECO extraction apart part sign-off +17.2     0         +2.9      0         3,518  16,442
+11    RTL 09085d5, chains by leaf  detail route  -18.2     -0.023    --        0         3,006  15,782
+12a   run 11, density 0.50         detail route  -42.6     -0.084    --        0         25,820 15,862
+===== ============================ ============= ========= ========= ========= ========= ====== ==========
 
 Run 06 tried the clock tree settings and the macro clock hook and was not
 timed as a whole. From run 07 on, slack is with the built tree and hold is at

@@ -30,9 +30,10 @@ are split, `test_mode` and every scan input are buffered, and the router
 runs without a cap. Its router still left 28,288 markers after the first
 pass and 3,006 after the second, about as many as run 10's, so the route was
 stopped and the run went back to placement (`runs/11_closure.rst`). Run 12a
-places the same floorplan at a lower density to test whether the local pin
-density sets the router's cost. Figures below come from run 10 unless
-another run is named.
+placed the same floorplan at a density of 0.50 in place of 0.62, which cut
+the local pin density by a fifth but the router's first-pass markers only
+from 28,288 to 25,820 and its time by 8%. Figures below come from run 10
+unless another run is named.
 
 | Item | State |
 | --- | --- |
@@ -96,9 +97,12 @@ run 11 the cell area at global route is 11,100 um2, 55.9% of the core, with
   markers (runs 10 and 11). Cutting 6,500 cells and 13,000 pins and
   enlarging the core did not change that, because the placer packs every
   region to the same local density (`PLACE_DENSITY` 0.62), so the pins per
-  um2 where the cells stand did not fall. Run 12a tests a lower density
-  (`runs/11_closure.rst`, section 5). Run 10's routed database keeps 16
-  open nets and 127 shorts, and routing, DRC, LVS and parasitics fail on it.
+  um2 where the cells stand did not fall. A lower density (run 12a) took
+  only 9% off the first pass's markers, so the local density is not the
+  main cause either. The M2 markers also follow the M2 load, which the next
+  trial moves up with a larger reserve on M2 and M3 (`runs/11_closure.rst`,
+  section 5). Run 10's routed database keeps 16 open nets and 127 shorts,
+  and routing, DRC, LVS and parasitics fail on it.
 - The ECO stage can now add and resize cells. Run 10's million router
   faults came from extracting parasitics in the session that then routed,
   which rewrote every wire and dropped the router's patches, not from the
