@@ -469,6 +469,6 @@ must be closed or accepted before the views are final:
 - The macro figures of section 6 are estimates until the macros have corner
   views.
 - The tree figures, port delays at the pins, drop, power and PHY receive
-  slack above are those of run 10 and must be taken again from run 11's
-  sign-off. The views are those of run 10 and must be rebuilt from run 11's
-  routed database.
+  slack above are those of run 10. Run 11's detailed route was stopped
+  after two passes, so they must be taken again, and the views rebuilt,
+  from the next routed database.

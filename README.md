@@ -40,7 +40,7 @@ unless another run is named.
 | Specification, interface, review table, protocol models | closed |
 | RTL, full size, `EB_DEPTH` 12 | frozen at `09085d5` |
 | Testbench on RTL: 12 runs, coverage, mutants | closed, in CI |
-| Netlist against RTL (rtl check) | passes on run 10 |
+| Netlist against RTL (rtl check) | passes on run 10 and on run 11's global-routed netlist |
 | Constraints, floorplan, pins, macros, power grid, scan | closed; outline of run 11 |
 | Clock trees and hold repair | closed; chains by leaf cut the hold buffers from 8,467 to 2,134 after the tree (run 11) |
 | Detailed route | open: about 3,000 markers after two passes of about an hour each (runs 10, 11) |
@@ -65,9 +65,9 @@ FAIL with 21 checks passed.
 | Lost or corrupted flits with 4 ns skew, ±300 ppm, CRC errors, resets | none | none in 12 runs | bench, all runs |
 | Line and branch coverage | at least 90% | 99.3% and 99.0% | run 10 sign-off, in CI |
 | Mutants caught, all and control | 85% and 70% | 90.0% and 95.0% | sign-off `--only` run on commit `93f47ca`, in CI |
-| Gate simulation, synthesized and routed netlists | every run from 4 starts | 24 of 24 | run 10 sign-off |
-| Equivalence and netlist against RTL | proved | pass (64 of 47,452 rtl points on random cycles) | run 10 sign-off |
-| Structure and crossings | no unlisted latch or crossing | pass | run 10 sign-off |
+| Gate simulation, synthesized and routed netlists | every run from 4 starts | 24 of 24 | run 10 sign-off; run 11's global-routed netlist |
+| Equivalence and netlist against RTL | proved | pass (64 of 47,452 rtl points on random cycles) | run 10 sign-off; run 11's global-routed netlist passes both |
+| Structure and crossings | no unlisted latch or crossing | pass | run 10 sign-off; run 11's global-routed netlist |
 | Setup slack, both modes, extracted | 0 | +17.2 ps (func, slow) | run 10 sign-off |
 | Hold slack, both modes, extracted | 0 | +2.9 ps (fast) | run 10 sign-off |
 | core_clk insertion and skew, slow, extracted | 350 ps, 80 ps | 304.0 ps, 67.3 ps | `make check-clocks`, run 10 |
@@ -80,7 +80,7 @@ FAIL with 21 checks passed.
 | Power, workload, typical corner | none | 114.1 mW (72.5 mW of it the macros) | run 10 sign-off |
 | PHY receive setup and hold from the lane clock pin, extracted | 0 | +329.8 ps setup (slow), +11.9 ps hold (fast) | `make check-phy-rx`, run 10 |
 | Control outputs known after reset, four-state | all | 15 of 15, synthesized netlist | `make check-four-state`, run 11 |
-| Scan shift through every chain | every chain | 16 of 16 chains | `scripts/scan_shift_sim.py`, run 10 |
+| Scan shift through every chain | every chain | 16 of 16 chains, stitched by clock leaf | `scripts/scan_shift_sim.py`, run 11 global-routed database |
 | Floorplan and scan targets | `scripts/check_floorplan.tcl` | 8 of 8 on the placed database, starting utilization 53.27% | run 11 |
 | Routing, DRC, LVS | clean | 2,624 routing items, 46 DRC markers, 127 shorts, 16 opens (fail) | run 10b, `signoff/pending` |
 | Outline at 53% starting utilization of the scanned netlist | die area at most 29,700 um2 | 195.76 x 151.42 um, 29,642 um2 | run 11, floorplan check |
