@@ -46,6 +46,8 @@ is run 10's routed database taken through the ECO stage that extracts in a
 session of its own, with part of sign-off run on it.
 
 Runs 11 and 12a stopped in detailed routing and have no routed database.
+Run 12a is recorded in run 11's record (section 5), and the ECO trials on a
+copy of run 10's routed database in ``runs/11_eco.rst``.
 Their WNS and TNS are estimated from placement on the global-routed
 database with ``test_mode`` and ``scan_en`` held low, as sign-off holds
 them, because the flow's own figure (-3.1 ns) is on paths that only the flow
