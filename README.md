@@ -146,7 +146,7 @@ lock,design,bench,coverage,mutants`, the flow through global placement,
 `signoff run --early` on the placed database and the floorplan check
 `scripts/check_floorplan.tcl`. On a clean clone of commit `726bdec` with an
 empty home folder, `.ci/run` ended with 4 passed and 0 failed in 34 minutes
-on an otherwise idle machine, 14 minutes over the 20-minute aim, most of it
+on an otherwise idle machine, 14 minutes over the 20-minute aim, about half of it
 synthesis and placement of the full block.
 
 | Command | What it does |
