@@ -14,7 +14,7 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 # Detailed routing runs alone and takes most of the flow's time, so it gets
 # more threads. Both counts are fixed, since results repeat only at a fixed
 # thread count.
-ROUTE_CORES ?= 10
+ROUTE_CORES ?= 14
 
 # The router runs to convergence, up to its own limit of 64 passes
 ROUTE_ITERATIONS ?= 64
