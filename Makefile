@@ -139,6 +139,8 @@ views: $(RESULTS)/6_final.gds
 	$(VIEW_RUN) VIEW=timing VIEW_MODE=shift CORNERS=slow RUN_LOG_NAME_STEM=views_shift_slow
 	$(VIEW_RUN) VIEW=timing VIEW_MODE=func CORNERS=fast RUN_LOG_NAME_STEM=views_func_fast
 	$(VIEW_RUN) VIEW=timing VIEW_MODE=shift CORNERS=fast RUN_LOG_NAME_STEM=views_shift_fast
+	$(VIEW_RUN) VIEW=liberty CORNERS=slow RUN_LOG_NAME_STEM=views_lib_slow
+	$(VIEW_RUN) VIEW=liberty CORNERS=fast RUN_LOG_NAME_STEM=views_lib_fast
 	@ls -l $(VIEWS)
 
 .PHONY: check-views check-views-fault

@@ -404,8 +404,9 @@ File                                         Content
                                              and ``VSS`` on the M9 and M8 straps, obstructions on M1 to M7 with
                                              each pin and its spacing cut out, the keep-out left open
 ``lnk_top_slow.lib``, ``lnk_top_fast.lib``   Timing models of the functional mode, each written in a session
-                                             with its corner alone. ``scan_en`` is left free, so the models
-                                             carry the scan arcs too
+                                             with its corner alone, from the functional SDC of that corner
+                                             without its driving cells. ``scan_en`` is left free, so the
+                                             models carry the scan arcs too
 ``lnk_top.v``                                Routed netlist without supply pins
 ``lnk_top_pg.v``                             Routed netlist with ``VDD`` and ``VSS``
 ``lnk_top_slow.spef``, ``lnk_top_fast.spef`` Parasitics by the flow's extraction rules. The kit has one set of
@@ -417,6 +418,13 @@ File                                         Content
                                              corner. The functional mode holds ``scan_en`` and ``test_mode``
                                              at 0 and gives the PHY receive window at the lane clock pin
 ============================================ ==================================================================
+
+A driving cell on the clock port adds its own delay to every arc of a
+timing model, which the accelerator's timing then counts a second time with
+its own driver. On run 10's routed database the slow model's clock-to-output
+arcs were 47 to 88 ps (mean 64 ps) longer with the driving cells than
+without, and its hold constraints 20 ps smaller on the mean, so the models
+are written without them.
 
 Fill and tap cells are left out of both netlists. They have no logic and no
 Liberty view and are present in the GDS. The netlist with supply pins links

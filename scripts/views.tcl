@@ -257,8 +257,7 @@ switch $view {
   }
 
   timing {
-    # One corner and mode for each session. With both corners loaded,
-    # write_timing_model gave the fast view the slow clock-to-output.
+    # One corner and mode for each session
     set view_corner $::env(CORNERS)
     set mode        $::env(VIEW_MODE)
     suppress_message STA 1212
@@ -266,14 +265,41 @@ switch $view {
     read_spef $views_dir/${design}_$view_corner.spef
     source /opt/signoff/sdc.tcl
     write_user_sdc $mode $view_corner $views_dir/${design}_${mode}_$view_corner.sdc
+  }
+
+  liberty {
+    # One corner for each session, since with both corners loaded
+    # write_timing_model gave the fast view the slow clock-to-output. The
+    # model is timed with the functional SDC as written for the users, less
+    # its driving cells: a driving cell on the clock port adds its own delay
+    # to every arc of the model, which the top then counts a second time
+    # with its own driver.
+    set view_corner $::env(CORNERS)
+    suppress_message STA 1212
+    source $::env(SCRIPTS_DIR)/read_liberty.tcl
+    read_spef $views_dir/${design}_$view_corner.spef
+    set user_sdc $views_dir/${design}_func_$view_corner.sdc
+    set stream [open $user_sdc]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    set kept [lsearch -all -inline -not -regexp $lines {^set_driving_cell }]
+    set dropped [expr {[llength $lines] - [llength $kept]}]
+    if {$dropped == 0} {
+      error "views: no set_driving_cell line in $user_sdc"
+    }
+    set model_sdc $views_dir/${design}_model_$view_corner.sdc
+    set stream [open $model_sdc w]
+    puts $stream [join $kept "\n"]
+    close $stream
+    read_sdc $model_sdc
+    file delete $model_sdc
+    puts "views: $user_sdc read without its $dropped set_driving_cell lines"
 
     # The Liberty model keeps the scan arcs, so scan_en is released
-    if {$mode eq "func"} {
-      unset_case_analysis [get_ports scan_en]
-      write_timing_model -library_name ${design}_$view_corner -cell_name $design \
-        $views_dir/${design}_$view_corner.lib
-      puts "views: $views_dir/${design}_$view_corner.lib"
-    }
+    unset_case_analysis [get_ports scan_en]
+    write_timing_model -library_name ${design}_$view_corner -cell_name $design \
+      $views_dir/${design}_$view_corner.lib
+    puts "views: $views_dir/${design}_$view_corner.lib"
   }
 
   default {
