@@ -54,7 +54,7 @@ if {$setup_before >= 0 && $hold_before >= 0} {
 # ============================================================================
 
 # The Vt flavours of a cell share one footprint and pin layout, so a swap
-# between them keeps its wires
+# between them needs no new placement
 proc ::eco_footprint {inst} {
   regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} cell
   return [list $cell [$inst getLocation]]
@@ -65,14 +65,17 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [::eco_footprint $inst]
 }
 
-# Setup is repaired by Vt swaps, which keep every wire, and the hold buffers
-# are held so that no swap changes a footprint. Any new or resized cell costs
-# the router a pass over the whole block.
+# Setup is repaired by Vt swaps, and the hold buffers are held so that no
+# swap changes a footprint. The repair runs in the incremental global route,
+# whose callback on a swap crashed the resizer without it. In it, the
+# resizer's parasitics of each touched net come from a new global route,
+# which destroys the net's routed wire: every one of the 158 nets on run
+# 13a's 78 swapped cells lost its wire. Such nets are routed again below.
 global_route -start_incremental
 set_dont_touch [get_cells hold*]
 repair_timing -setup -sequence vt_swap -setup_margin 0 -verbose
 unset_dont_touch [get_cells hold*]
-if {$hold_before < 0} {
+if {[sta::worst_slack_cmd min] < 0} {
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
   repair_timing -hold -hold_margin 2 -verbose
 }
@@ -89,6 +92,18 @@ proc ::eco_changed {before} {
   return $changed
 }
 
+# Signal nets with two or more pins and no wire
+proc ::eco_unrouted {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
 # Wires and router markers, counted around the detailed route
 proc ::eco_wires {} {
   set wires [dict create]
@@ -103,6 +118,46 @@ proc ::eco_wires {} {
 proc ::eco_markers {} {
   set category [[ord::get_db_block] findMarkerCategory DRC]
   return [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+}
+
+# Routes the nets without wires, reports what else the router changed, and
+# writes the database with its parasitics extracted apart
+proc ::eco_route {touched} {
+  set block [ord::get_db_block]
+
+  # Guides of the nets
+  set unguided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} continue
+    if {[llength [$net getGuides]] == 0} {
+      incr unguided
+    }
+  }
+  utl::info FLW 956 "eco: $unguided nets without a routing guide"
+
+  set wires_before [::eco_wires]
+  set markers_before [::eco_markers]
+
+  # On a database with wires, the router's first pass routes only the nets
+  # without any. A neighbour whose pin access point changes is routed again
+  # as well. The pass still costs as much time and memory as a full one.
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+  set rerouted 0
+  set untouched 0
+  dict for {name wire} [::eco_wires] {
+    if {[dict exists $wires_before $name] && [dict get $wires_before $name] eq $wire} continue
+    incr rerouted
+    if {![dict exists $touched $name]} {
+      incr untouched
+    }
+  }
+  utl::info FLW 957 "eco: router markers $markers_before before, [::eco_markers] after;\
+    $rerouted nets with new wires, $untouched of them untouched"
+
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  ::eco_parasitics $::env(RESULTS_DIR)/5_2_route.odb
 }
 
 # Legalization and routing run only when a cell was added or changed its
@@ -147,55 +202,36 @@ if {[::eco_changed $before] > 0} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  set touched [dict merge $touched [::eco_unrouted]]
   utl::info FLW 952 "eco: [dict size $touched] nets routed again"
 
   global_route -end_incremental
-
-  # Guides of the untouched nets
-  set unguided 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} continue
-    if {[llength [$net getGuides]] == 0} {
-      incr unguided
-    }
-  }
-  utl::info FLW 956 "eco: $unguided nets without a routing guide"
-
-  # Wires and router markers before
-  set wires_before [::eco_wires]
-  set markers_before [::eco_markers]
-
-  # On a database with wires, the router's first pass routes only the nets
-  # without any. A neighbour whose pin access point changes is routed again
-  # as well. The pass still costs as much time and memory as a full one.
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-
-  # Wires and router markers after
-  set wires_after [::eco_wires]
-  set rerouted 0
-  set untouched 0
-  dict for {name wire} $wires_after {
-    if {[dict exists $wires_before $name] && [dict get $wires_before $name] eq $wire} continue
-    incr rerouted
-    if {![dict exists $touched $name]} {
-      incr untouched
-    }
-  }
-  utl::info FLW 957 "eco: router markers $markers_before before, [::eco_markers] after;\
-    $rerouted nets with new wires, $untouched of them untouched"
-
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-  ::eco_parasitics $::env(RESULTS_DIR)/5_2_route.odb
+  ::eco_route $touched
 } else {
-  utl::info FLW 954 "eco: Vt swaps only, every wire kept"
+  # A swap keeps its footprint, but a net whose wire the repair destroyed
+  # would be open in the layout, so it is routed again, and counted
+  set unrouted [::eco_unrouted]
+  if {[dict size $unrouted] > 0} {
+    utl::warn FLW 959 "eco: [dict size $unrouted] nets without wires after the repair, routed again"
+    global_route -end_incremental
+    ::eco_route $unrouted
+  } else {
+    utl::info FLW 954 "eco: Vt swaps only, every wire kept"
+  }
 }
 
 # ============================================================================
 # Timing after
 # ============================================================================
 
-# Vt swaps keep the wires and their parasitics
+# A net without a wire here would be open in the layout
+set unrouted [::eco_unrouted]
+if {[dict size $unrouted] > 0} {
+  utl::error FLW 960 "eco: [dict size $unrouted] nets without wires, first [lindex [dict keys $unrouted] 0]"
+}
+
+# The nets of swapped cells are timed here with parasitics estimated from
+# placement, the rest with the extracted ones
 utl::info FLW 953 "eco: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
   hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps after the repair"
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
