@@ -34,7 +34,7 @@ PLACE_HOOKS     = flow/pins.tcl flow/scan_stitch.tcl
 CTS_HOOKS       = flow/pre_cts.tcl flow/macro_clocks.tcl flow/post_cts.tcl flow/scan_stitch.tcl \
                   flow/clock_leaves.tcl
 GRT_HOOKS       = flow/grt_layers.tcl
-ECO_HOOKS       = flow/eco.tcl
+ECO_HOOKS       = flow/eco.tcl flow/eco_swaps.tcl
 FINAL_HOOKS     = flow/final_rc.tcl flow/final_report.tcl flow/macro_hold.tcl
 
 .PHONY: FORCE all synth floorplan global-place place cts grt route final gds views power-sources signoff ci-flow ci clean-flow

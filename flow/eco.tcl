@@ -61,16 +61,19 @@ proc ::eco_footprint {inst} {
 }
 
 set before [dict create]
+set masters [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [::eco_footprint $inst]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # Setup is repaired by Vt swaps, and the hold buffers are held so that no
 # swap changes a footprint. The repair runs in the incremental global route,
 # whose callback on a swap crashed the resizer without it. In it, the
-# resizer's parasitics of each touched net come from a new global route,
-# which destroys the net's routed wire: every one of the 158 nets on run
-# 13a's 78 swapped cells lost its wire. Such nets are routed again below.
+# resizer takes each touched net's parasitics from a new global route, which
+# destroys the net's routed wire: every one of the 158 nets on run 13a's 78
+# swapped cells lost its wire. Swaps alone are therefore applied again to a
+# fresh copy of the routed database below, where each keeps its wires.
 global_route -start_incremental
 set_dont_touch [get_cells hold*]
 repair_timing -setup -sequence vt_swap -setup_margin 0 -verbose
@@ -208,16 +211,34 @@ if {[::eco_changed $before] > 0} {
   global_route -end_incremental
   ::eco_route $touched
 } else {
-  # A swap keeps its footprint, but a net whose wire the repair destroyed
-  # would be open in the layout, so it is routed again, and counted
-  set unrouted [::eco_unrouted]
-  if {[dict size $unrouted] > 0} {
-    utl::warn FLW 959 "eco: [dict size $unrouted] nets without wires after the repair, routed again"
-    global_route -end_incremental
-    ::eco_route $unrouted
-  } else {
-    utl::info FLW 954 "eco: Vt swaps only, every wire kept"
+  # The swaps, applied with replace_cell to the routed database as read, in a
+  # session of its own, which checks that every net keeps its wire and
+  # writes the ECO's database
+  set swaps {}
+  dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 964 "eco: $name was removed by the repair"
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend swaps [list $name [[$inst getMaster] getName]]
+    }
   }
+  set unrouted [::eco_unrouted]
+  utl::info FLW 954 "eco: [llength $swaps] Vt swaps, [dict size $unrouted] nets left\
+    without wires by the repair here, swaps applied to the routed database"
+  set swap_file $::env(RESULTS_DIR)/5_4_eco_swaps.txt
+  set stream [open $swap_file w]
+  foreach swap $swaps {
+    puts $stream [join $swap " "]
+  }
+  close $stream
+  exec openroad -exit -no_splash -threads $::env(NUM_CORES) $::env(LNK_FLOW_DIR)/eco_swaps.tcl \
+    >@ stdout 2>@ stderr
+  utl::info FLW 953 "eco: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+    hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps after the repair,\
+    with the swapped cells' nets estimated by the global route"
+  exit
 }
 
 # ============================================================================
@@ -230,8 +251,7 @@ if {[dict size $unrouted] > 0} {
   utl::error FLW 960 "eco: [dict size $unrouted] nets without wires, first [lindex [dict keys $unrouted] 0]"
 }
 
-# The nets of swapped cells are timed here with parasitics estimated from
-# placement, the rest with the extracted ones
+# After the route, the parasitics are those extracted again
 utl::info FLW 953 "eco: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
   hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps after the repair"
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
