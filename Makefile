@@ -219,16 +219,26 @@ ci-flow: global-place
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb
 	$(CHECK_FLOORPLAN)
 
-# Every step runs even after a failure, and the last line counts them
+# The RTL checks (lock, design, bench, coverage, mutants) need no layout, so
+# they run beside the flow, on 6 threads next to its 8, in a folder of their
+# own. Every step runs even after a failure, and the last line counts them.
+CI_DIR   = build/ci
+CI_RTL   = $(SIGNOFF) -j 6 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
+
 ci:
-	@passed=0; failed=0; \
-	for step in "$(SIGNOFF) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants" \
-	            "$(MAKE) --no-print-directory global-place" \
+	@mkdir -p $(CI_DIR); \
+	$(CI_RTL) > $(CI_DIR)/rtl.log 2>&1 & rtl=$$!; \
+	passed=0; failed=0; \
+	for step in "$(MAKE) --no-print-directory global-place" \
 	            "$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb" \
 	            "$(CHECK_FLOORPLAN)"; do \
 	  echo "=== $$step"; \
 	  if $$step; then passed=$$((passed + 1)); echo "=== PASS"; \
 	  else failed=$$((failed + 1)); echo "=== FAIL"; fi; \
 	done; \
+	echo "=== $(CI_RTL)"; \
+	if wait $$rtl; then status=PASS; passed=$$((passed + 1)); else status=FAIL; failed=$$((failed + 1)); fi; \
+	cat $(CI_DIR)/rtl.log; \
+	echo "=== $$status"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
