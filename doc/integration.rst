@@ -16,10 +16,12 @@ replay buffer and the transmit gearbox back to the south edge.
 
 The block is not yet signed off. The outline, pin, supply strap, bump,
 macro and scan figures below are those of run 11, measured on its floorplan,
-placement and clock-tree databases. The figures that need a routed database
-or sign-off are still those of run 10, the latest routed database. Each
-figure is marked with its run. The function, ports and registers are those of
-the Kamchatka-LNK Interface and the Kamchatka-LNK Link Layer Specification.
+placement and clock-tree databases, which run 13 routed and finished without
+changing them. Figures marked run 13 come from that routed database with
+sign-off's extracted parasitics; those still marked run 10 were not taken
+again. Each figure is marked with its run. The function, ports and
+registers are those of the Kamchatka-LNK Interface and the Kamchatka-LNK
+Link Layer Specification.
 
 2 Outline and pins
 ==================
@@ -122,17 +124,21 @@ of each net, with 48 feed points on VDD and 54 on VSS. The VDD bump centred at
 between y = 26 and 28 um.
 
 The block's share of the static drop limit is 3% of the supply on each net,
-from the feed points down to the cells. The drop of run 10, on run 10's
-outline and feed points, at the workload's activity is listed below.
+from the feed points down to the cells. The drop of run 13, on run 11's
+outline and feed points, at the workload's activity is listed below, with
+run 10's for comparison.
 
-=============================== ================ =================
-Figure                          Limit            Run 10
-=============================== ================ =================
-Static drop, VDD                3%               2.69%
-Static drop, VSS                3%               2.86% (19.99 mV)
-Power, workload, typical        none             114.1 mW
-Of which the ten macros         none             72.5 mW
-=============================== ================ =================
+=============================== ================ ================= =================
+Figure                          Limit            Run 10            Run 13
+=============================== ================ ================= =================
+Static drop, VDD                3%               2.69%             2.61% (18.3 mV)
+Static drop, VSS                3%               2.86% (19.99 mV)  2.49% (17.4 mV)
+Power, workload, typical        none             114.1 mW          114.1 mW
+=============================== ================ ================= =================
+
+The worst drop of run 13 lies at the data buffer macros under the north
+edge, ``u_rx_databuf.g_macro[3]`` on VDD and ``u_tx_databuf.g_macro[1]`` on
+VSS. Run 10's power included 72.5 mW for the ten macros.
 
 The macro share of the power, and with it part of the drop, rests on the
 macros' typical-only models (section 6).
@@ -448,35 +454,24 @@ run 10 are recorded in Run 10: Hand-off Views, among the flow run records.
 10 Open items
 =============
 
-Run 11 makes the following changes, which its floorplan, placement and
-clock-tree databases already show:
-
-- Every scan input reaches its chain through a port buffer, where
-  ``scan_in[3]``, ``[8]``, ``[9]`` and ``[10]`` had none in run 10.
-- ``test_mode`` is left free in the flow's timing, so its fanout is
-  buffered. In the clock-tree database of run 11 the port drives one input
-  buffer, and a tree of 6 more buffers and inverters reaches its 20 gates.
-- The core is sized with the scan flops counted, and the outline of
-  section 2.1 is that of the scan-inserted netlist.
-
-The following items are open on run 10, the latest routed database, and
+The following items are open on run 13, the latest routed database, and
 must be closed or accepted before the views are final:
 
-- The detailed route of run 10b was capped at two passes and left 16 open
-  nets and 127 shorts. The views carry them, so the read-back fails on the
-  16 nets without parasitics.
+- Sign-off's electrical check fails on 84 pins over the 0.32 ns slew limit
+  at the slow corner, worst 0.350 ns, on two nets that one BUFx10 each
+  drives to 112 and 84 loads and on the ``scan_out[8]`` port buffer.
 - Timed on the kit's Liberty files as delivered, the shift-mode SDC leaves
   11,607 endpoints without a check, most of them scan inputs, because of the
-  ``when`` conditions on the clock gate cells' arcs (run 10). Sign-off reads
-  copies without those conditions, and the accelerator's shift-mode timing
-  must do the same.
-- The routing, DRC, LVS, parasitics, clocks and electrical checks of
-  sign-off fail on run 10, and the block is not signed off.
-- 8 register clock pins reach 66.9 ps of clock slew against 60 ps, and 43
-  data pins are over their slew limit at the slow corner (run 10).
+  ``when`` conditions on the clock gate cells' arcs (runs 10 and 13).
+  Sign-off reads copies without those conditions, and the accelerator's
+  shift-mode timing must do the same.
 - The macro figures of section 6 are estimates until the macros have corner
   views.
-- The tree figures, port delays at the pins, drop, power and PHY receive
-  slack above are those of run 10. Run 11's detailed route was stopped
-  after two passes, so they must be taken again, and the views rebuilt,
-  from the next routed database.
+- The tree figures of section 4.1, the port delays at the pins, the drop and
+  the power above are those of run 10; the clock report, Gray bus report and
+  PHY receive check of run 13 are in the flow run records
+  (``runs/13_clocks.txt``, ``runs/13_gray_bus.rpt``, ``runs/13_closure.rst``).
+
+Run 10's 16 open nets, which held its views' read-back, came from its ECO
+stage's swaps, not from the router. Run 13's route ended without markers,
+and its ECO stage applies the swaps to the routed database as read.

@@ -751,7 +751,8 @@ Signals are routed on M2 to M7 and the clock on M4 to M7. Global routing
 reserves a quarter of every layer. A reservation of half of M2, 40% of M3
 and a tenth of M5 to M7 moved long connections up, but it raised the
 detailed router's work in its first pass from 5.7 to 9.8 processor hours.
-The detailed router runs to convergence on 10 threads. Run 10's markers
+The detailed router runs to convergence on 14 threads. In run 13 its
+first pass left 28,288 markers and its seventh none, in 2 h 28 min. Run 10's markers
 followed the M2 and M3 load and the pin density, and a fifth of them lay on
 the M3 and M4 pads of the grid's via stacks under the M5 straps, so those
 pads are placed on the routing tracks.
@@ -778,8 +779,12 @@ second stitch cut the hold endpoints after the tree from 8,558 to 2,113 and
 the hold buffers from 5,003 to 643, for 28 mm more scan wire. The platform bars its HB delay cells, which repair would
 otherwise use for hold, so the hook after the tree frees them for that
 repair. A setup violation that remains on the routed database is repaired by the
-ECO stage (``flow/eco.tcl``) with Vt swaps first, which keep every wire, and
-hold by delay cells where it is short. New and resized cells are legalized
+ECO stage (``flow/eco.tcl``) with Vt swaps first, and hold by delay cells
+where it is short. The repair runs in the incremental global route, which
+destroys the routed wires of every net on a swapped cell (158 nets in run
+13a), so the swaps alone are applied again with ``replace_cell`` to the
+routed database as read, in a session of their own that keeps every wire
+and fails if any net is left without one. New and resized cells are legalized
 with every other cell locked, their nets lose their wires and are routed
 again. The parasitics for the repair are extracted in a session of their
 own, because extraction rewrites every wire of the database it runs in and

@@ -127,7 +127,9 @@ Removing 6,500 cells and 13,000 pins and enlarging the core by 7.5% did
 not lower the router's work. With tens of thousands of markers after the
 first pass again, the route was stopped 10% into its third pass, and the run went back to
 placement (section 5).
-Run 11 has no routed database, and no sign-off run was made on it.
+Run 11 has no routed database of its own, and no sign-off run was made on
+it. Run 13 later routed its global-routed database to the end, with no
+markers after seven passes (``runs/13_closure.rst``).
 
 5 Local density (run 12a)
 =========================

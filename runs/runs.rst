@@ -28,6 +28,7 @@ Run   Design                       Stage         WNS (ps)  TNS (ns)  Hold (ps) O
 10b   run 10, ECO extraction apart part sign-off +17.2     0         +2.9      0         3,518  16,442
 11    RTL 09085d5, chains by leaf  detail route  -18.2     -0.023    --        0         3,006  15,782
 12a   run 11, density 0.50         detail route  -42.6     -0.084    --        0         25,820 15,862
+13    run 11 routed clean, ECO     sign-off      +15.8     0         +5.8      0         0      15,782
 ===== ============================ ============= ========= ========= ========= ========= ====== ==========
 
 Run 06 tried the clock tree settings and the macro clock hook and was not
@@ -45,10 +46,22 @@ placed cell area without fill and taps (11,760 um2) and the macros. Run 10b
 is run 10's routed database taken through the ECO stage that extracts in a
 session of its own, with part of sign-off run on it.
 
-Runs 11 and 12a stopped in detailed routing and have no routed database.
+Run 13 is run 11's global-routed database routed to the end on 14 threads
+(no markers after seven passes), taken through the ECO stage of commit
+``18e43b2`` (78 Vt swaps applied to the routed database as read), fill, the
+GDS and one full sign-off run (``runs/13_closure.rst``). Its slack is
+sign-off's, extracted, in both modes, its DRC count the router's after its
+last pass, and its area the placed cell area without fill and taps and the
+macros. Runs 13a and 13b were its first two ECO stages: 13a left 158 nets
+without wires, and 13b, which routed them again, was stopped. Run 10's 16
+open nets had the same cause as run 13a's, its ECO stage's swaps, and not
+the router.
+
+Run 11's own route was stopped after two passes; run 13 routed its
+database. Run 12a stopped in detailed routing and has no routed database.
 Run 12a is recorded in run 11's record (section 5), and the ECO trials on a
 copy of run 10's routed database in ``runs/11_eco.rst``.
-Their WNS and TNS are estimated from placement on the global-routed
+The WNS and TNS of runs 11 and 12a are estimated from placement on the global-routed
 database with ``test_mode`` and ``scan_en`` held low, as sign-off holds
 them, because the flow's own figure (-3.1 ns) is on paths that only the flow
 times (``runs/11_closure.rst``, section 6). Hold was not timed one corner at

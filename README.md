@@ -15,139 +15,132 @@ half through alignment, CRC and the receive queues to the fabric receive
 pins on the north edge, and fabric traffic comes down the east half through
 the transmit queues, packing, replay and the transmit gearbox to the lanes.
 The two replay macros stand on the east and west edges and the four pairs of
-data buffer macros under the fabric pins. The routed layout of run 10 is in
-`runs/10_routed.png`.
+data buffer macros under the fabric pins. The routed layout of run 13 is in
+`runs/13_routed.png`.
 
 ## Status
 
 The design is not signed off, and release 1.0 has not been made. The RTL is
-frozen at commit `09085d5`. The last routed database and the last full
-sign-off run are run 10's (flow of commit `ee745e0`, SIGNOFF FAIL with 21
-checks passed, `runs/signoff.csv`). Run 11 rebuilt the design with the flow
-of commit `188a88a`: the core is now sized with the scan flops counted, the
-chains are stitched again by clock leaf after the tree, slow clock leaves
-are split, `test_mode` and every scan input are buffered, and the router
-runs without a cap. Its router still left 28,288 markers after the first
-pass and 3,006 after the second, about as many as run 10's, so the route was
-stopped and the run went back to placement (`runs/11_closure.rst`). Run 12a
-placed the same floorplan at a density of 0.50 in place of 0.62, which cut
-the local pin density by a fifth but the router's first-pass markers only
-from 28,288 to 25,820 and its time by 8%. Figures below come from run 10
-unless another run is named.
+frozen at commit `09085d5`. Run 13 is the first complete routed run: run
+11's global-routed database (flow of commit `188a88a`) detailed-routed to
+zero router markers in seven passes on 14 threads, through the ECO stage of
+commit `18e43b2`, fill and the GDS. Its full sign-off run, `signoff run
+signoff/lnk_top.toml --record` on commit `068040b` with no pending rows,
+gave SIGNOFF FAIL with 27 checks passed and electrical alone failed (`runs/signoff.csv`, `runs/13_closure.rst`). Routing, DRC,
+LVS, parasitics, clocks and timing in both modes now pass; electrical fails
+on 84 pins of slew on two high-fanout nets and one port, listed in
+`signoff/pending`. No `make signoff` from a clean checkout was run: it
+rebuilds from synthesis and routes for about 2.5 hours, which did not fit
+the session beside run 13. Figures below come from run 13 unless another run
+is named.
 
 | Item | State |
 | --- | --- |
 | Specification, interface, review table, protocol models | closed |
 | RTL, full size, `EB_DEPTH` 12 | frozen at `09085d5` |
 | Testbench on RTL: 12 runs, coverage, mutants | closed, in CI |
-| Netlist against RTL (rtl check) | passes on run 10 and on run 11's global-routed netlist |
+| Netlist against RTL (rtl, equiv, gatesim) | pass, run 13 sign-off |
 | Constraints, floorplan, pins, macros, power grid, scan | closed; outline of run 11 |
 | Clock trees and hold repair | closed; chains by leaf cut the hold buffers from 8,467 to 2,134 after the tree (run 11) |
-| Detailed route | open: about 3,000 markers after two passes of about an hour each (runs 10, 11) |
-| ECO stage | can add and resize cells (`runs/11_eco.rst`), not yet shown on the block |
-| Fill, GDS, hand-off views and their read-back | built and read back on run 10 (`runs/10_views.rst`) |
-| Integration notes | `doc/integration.rst`, figures of runs 10 and 11 |
-| Full sign-off run in both modes | made on run 10, misses listed below |
+| Detailed route | closed: 28,288 markers after the first pass, none after the seventh, 2 h 28 min on 14 threads (run 13) |
+| ECO stage | Vt swaps applied to the routed database as read, every wire kept (run 13c); cell additions route again the touched nets (shown on a small block, `runs/11_eco.rst`) |
+| Fill, GDS, hand-off views and their read-back | built from run 13; read-back passes layout, netlist and both functional timing sessions, and fails the two shift sessions on the kit's Liberty `when` conditions (`runs/13_closure.rst`, section 6) |
+| Integration notes | `doc/integration.rst`, figures of runs 10, 11 and 13 |
+| Full sign-off run in both modes | run 13: SIGNOFF FAIL, 27 checks passed, electrical failed |
 
 ## Targets and results
 
-Each figure names the run that made it. Run 10 is the flow of commit
-`ee745e0` and run 11 that of commit `188a88a`, both on the RTL of
-`09085d5`. Run 10's sign-off figures come from one full run, `signoff run
-signoff/lnk_top.toml --record` (`runs/signoff.csv`), which gave SIGNOFF
-FAIL with 21 checks passed.
+Each figure names the run that made it. Run 13 is run 11's database (flow
+of commit `188a88a`, RTL `09085d5`) routed and finished by the flow of
+commit `18e43b2`. Its sign-off figures come from one full run, `signoff run
+signoff/lnk_top.toml --record` (`runs/signoff.csv`), and the own checks ran
+on its routed database with sign-off's extracted parasitics.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput, lesser direction | at least 930 half-flits per 1,000 cycles | 937 | bench `workload`, run 10 sign-off |
-| Receive latency | at most 8 cycles | 7 | `make check-latency`, run 11 |
-| Transmit latency | at most 10 cycles | 8 | bench `latency`, run 10 sign-off |
+| Throughput, lesser direction | at least 930 half-flits per 1,000 cycles | 937 | bench `workload`, run 13 sign-off |
+| Receive latency | at most 8 cycles | 7 | `make check-latency`, run 13 |
+| Transmit latency | at most 10 cycles | 8 | `make check-latency`, run 13 |
 | Lost or corrupted flits with 4 ns skew, ±300 ppm, CRC errors, resets | none | none in 12 runs | bench, all runs |
-| Line and branch coverage | at least 90% | 99.3% and 99.0% | run 10 sign-off, in CI |
-| Mutants caught, all and control | 85% and 70% | 90.0% and 95.0% | sign-off `--only` run on commit `93f47ca`, in CI |
-| Gate simulation, synthesized and routed netlists | every run from 4 starts | 24 of 24 | run 10 sign-off; run 11's global-routed netlist |
-| Equivalence and netlist against RTL | proved | pass (64 of 47,452 rtl points on random cycles) | run 10 sign-off; run 11's global-routed netlist passes both |
-| Structure and crossings | no unlisted latch or crossing | pass | run 10 sign-off; run 11's global-routed netlist |
-| Setup slack, both modes, extracted | 0 | +17.2 ps (func, slow) | run 10 sign-off |
-| Hold slack, both modes, extracted | 0 | +2.9 ps (fast) | run 10 sign-off |
-| core_clk insertion and skew, slow, extracted | 350 ps, 80 ps | 304.0 ps, 67.3 ps | `make check-clocks`, run 10 |
-| rx_clk insertion and skew, slow, extracted | 350 ps, 80 ps | 200.2 ps, 21.0 ps at most | `make check-clocks`, run 10 |
-| Clock slew at register pins | 60 ps | 66.9 ps on 8 pins (fails) | run 10 sign-off |
-| Data slew | Liberty's and the SDC's | 43 pins over (fails) | run 10 sign-off |
-| Gray pointer buses, delay and bit skew, extracted | 700 ps, 120 ps | 124.6 ps, 27.5 ps (slow); 62.1 ps, 13.2 ps (fast) | `make check-gray`, `runs/10_gray_bus.rpt` |
-| SLVT share of cells | at most 32% | 14.6% | `make check-vt`, run 10 |
-| Static IR drop at the bumps | at most 3% per rail | 2.69% VDD, 2.86% VSS | run 10 sign-off |
-| Power, workload, typical corner | none | 114.1 mW (72.5 mW of it the macros) | run 10 sign-off |
-| PHY receive setup and hold from the lane clock pin, extracted | 0 | +329.8 ps setup (slow), +11.9 ps hold (fast) | `make check-phy-rx`, run 10 |
-| Control outputs known after reset, four-state | all | 15 of 15, synthesized netlist | `make check-four-state`, run 11 |
-| Scan shift through every chain | every chain | 16 of 16 chains, stitched by clock leaf | `scripts/scan_shift_sim.py`, run 11 global-routed database |
-| Floorplan and scan targets | `scripts/check_floorplan.tcl` | 8 of 8 on the placed database, starting utilization 53.27% | run 11 |
-| Routing, DRC, LVS | clean | 2,624 routing items, 46 DRC markers, 127 shorts, 16 opens (fail) | run 10b, `signoff/pending` |
-| Outline at 53% starting utilization of the scanned netlist | die area at most 29,700 um2 | 195.76 x 151.42 um, 29,642 um2 | run 11, floorplan check |
+| Line and branch coverage | at least 90% | 99.3% and 99.0% | run 13 sign-off, in CI |
+| Mutants caught, all and control | 85% and 70% | 90.0% and 95.0% | run 13 sign-off, in CI |
+| Gate simulation, synthesized and routed netlists | every run from 4 starts | 24 of 24 | run 13 sign-off |
+| Equivalence and netlist against RTL | proved | pass | run 13 sign-off |
+| Structure and crossings | no unlisted latch or crossing | pass | run 13 sign-off |
+| Setup slack, both modes, extracted | 0 | +15.8 ps (func, slow) | run 13 sign-off |
+| Hold slack, both modes, extracted | 0 | +5.8 ps (fast) | run 13 sign-off |
+| core_clk insertion and skew, slow, extracted | 350 ps, 80 ps | 314.9 ps, 57.2 ps | `make check-clocks`, run 13 |
+| rx_clk insertion and skew, slow, extracted | 350 ps, 80 ps | 205.1 ps, 22.8 ps at most | `make check-clocks`, run 13 |
+| Clock slew at register pins | 60 ps | pass | run 13 sign-off |
+| Data slew | Liberty's and the SDC's | 84 pins over, worst 0.350 ns against 0.32 ns (fails) | run 13 sign-off |
+| Gray pointer buses, delay and bit skew, extracted | 700 ps, 120 ps | 140.2 ps, 23.2 ps (slow); 69.5 ps, 14.1 ps (fast) | `make check-gray`, `runs/13_gray_bus.rpt` |
+| SLVT share of cells | at most 32% | 16.0% | `make check-vt`, run 13 |
+| Static IR drop at the bumps | at most 3% per rail | 2.61% VDD, 2.49% VSS | run 13 sign-off |
+| Power, workload, typical corner | none | 114.1 mW | run 13 sign-off |
+| PHY receive setup and hold from the lane clock pin, extracted | 0 | +327.5 ps setup (slow), +14.0 ps hold (fast) | `make check-phy-rx`, run 13 |
+| Control outputs known after reset, four-state | all | 15 of 15, synthesized netlist | `make check-four-state`, run 13 |
+| Scan shift through every chain | every chain | 16 of 16 chains | `scripts/scan_shift_sim.py`, run 13 routed database |
+| Floorplan and scan targets | `scripts/check_floorplan.tcl` | 8 of 8 on the routed database | run 13 |
+| Routing, DRC, LVS | clean | pass: no open net, no rule item, deck on 64 of 320 windows, LVS traced clean | run 13 sign-off |
+| Outline at 53% starting utilization of the scanned netlist | die area at most 29,700 um2 | 195.76 x 151.42 um, 29,642 um2 | run 13 |
 
-In run 10, cell area was 11,760 um2 without fill and taps, 63.2% of the
-smaller core with the macros, and hold repair added about 8,500 buffers. In
-run 11 the cell area at global route is 11,100 um2, 55.9% of the core, with
-2,200 hold buffers.
+In run 13 the cell area is 11,100 um2 without fill and taps, 56.3% of the core
+with the macros, with 2,200 hold buffers, against 11,760 um2, 63.2% of a 7%
+smaller core and about 8,500 hold buffers in run 10.
 
 ## Open items
 
-- Detailed routing is open. Each of the router's first two passes takes
-  about an hour on 10 or 12 threads and leaves about 28,000 and then 3,000
-  markers (runs 10 and 11). Cutting 6,500 cells and 13,000 pins and
-  enlarging the core did not change that, because the placer packs every
-  region to the same local density (`PLACE_DENSITY` 0.62), so the pins per
-  um2 where the cells stand did not fall. A lower density (run 12a) took
-  only 9% off the first pass's markers, so the local density is not the
-  main cause either. The M2 markers also follow the M2 load, which the next
-  trial moves up with a larger reserve on M2 and M3 (`runs/11_closure.rst`,
-  section 5). Run 10's routed database keeps 16 open nets and 127 shorts,
-  and routing, DRC, LVS and parasitics fail on it.
-- The ECO stage can now add and resize cells. Run 10's million router
-  faults came from extracting parasitics in the session that then routed,
-  which rewrote every wire and dropped the router's patches, not from the
-  edits (`runs/11_eco.rst`). The stage locks unchanged cells while it
-  legalizes and counts the nets and markers around its router pass. It was
-  shown adding 19 hold buffers on a small block, where it also rerouted 38
-  untouched neighbours, and a routed cell addition on `lnk_top` has not yet
-  been made, since one router pass over the block needs about 27 GB.
-- The flow's own setup figure reads about -3.1 ns after the tree, on 18
-  paths to the ring outputs (run 11). The flow bounds the free `test_mode`,
-  and the reset ports behind the bypass that it opens, by 1 ns, which
-  against the ring outputs' 4 ns output delay gives a negative requirement.
-  Sign-off holds `test_mode` low and sees no such path, and the ECO stage
-  repairs as sign-off times. Ending the bounds at the registers also
-  changes the reset ports' constraint that sign-off reads, so it was left
-  for the next run. The timing-driven placer saw the same figure.
-- Mutants: 90.0% of all and 95.0% of control mutants are caught (sign-off
-  `--only` run on commit `93f47ca`), against 85% and 70%. Full-window
-  replays in the `replays` run and lane resets released as a marker
-  arrives in the `lane_reset` run now catch a replay kind mutant and a lane
-  reset synchronizer mutant that survived run 10. Of the four survivors,
-  `kind_init` in `lnk_rx_unpack` feeds only `rx_event.live`, which the
-  transmit side reads for idle flits alone, where `kind_init` is 0, and the
-  test `slot == SLOT_FILL` in the transmit gearbox holds whenever
-  `fill_left` does, so both mutants are equivalent. Both terms are read, so
-  the RTL keeps them. The reset of `read_count_seen` in the elastic buffer
-  counts only after a write-side reset of one lane clock edge, which needs
-  a core reset pulse that no core clock edge samples, and a skip counted as
-  lost at a full buffer differs only in the cycle before a stalled buffer
-  drains, where the next word overflows the buffer in the design as well.
+- Electrical: 84 pins over the 0.32 ns slew limit at the slow corner,
+  worst 0.350 ns. 66 are loads of `net8136` and 17 of `net6572`, each
+  driven by one BUFx10 that placement's repair inserted for 112 and 84
+  loads; the repair sized them by estimated wires with no slew margin and
+  no fanout limit, and the routed wires gave more. The last is the
+  `scan_out[8]` port buffer (BUFx2). The fix, a slew margin and a fanout
+  limit in the flow's repair or buffers added by the ECO stage, needs the
+  touched nets routed again and was not made in run 13. Run 10's 43 slew
+  misses, on the unbuffered `test_mode` fanout, are gone.
+- No `make signoff` from a clean checkout has been run, and release 1.0 was
+  not made, so the release record of the integration issue is open.
+- The ECO stage's swaps are chosen in the resizer's incremental global
+  route, which destroys the routed wires of every net on a swapped cell,
+  and are then applied to a fresh copy of the routed database
+  (`flow/eco_swaps.tcl`, with a bad-input case in
+  `tests/cases/eco_swaps_lost_wire.sh`). Run 10's 16 open nets, which its
+  records put down to the capped route, had this cause: all 16 connect to
+  one of its 7 swapped cells. An ECO that adds cells routes again the
+  touched nets, which costs a router pass over the block (about 50 minutes
+  here), and has not been run on `lnk_top`.
+- The flow's own setup figure reads about -3.1 ns on paths to the ring
+  outputs, from its bound on the free `test_mode` and the reset ports
+  behind its bypass. Sign-off and the ECO stage hold `test_mode` low and
+  see no such path. The timing-driven placer saw the same figure.
+- Mutants: of the survivors, `kind_init` in `lnk_rx_unpack` feeds only
+  `rx_event.live`, which the transmit side reads for idle flits alone,
+  where `kind_init` is 0, and the test `slot == SLOT_FILL` in the transmit
+  gearbox holds whenever `fill_left` does, so both mutants are equivalent.
+  Both terms are read, so the RTL keeps them. The reset of
+  `read_count_seen` in the elastic buffer counts only after a write-side
+  reset of one lane clock edge, which needs a core reset pulse that no core
+  clock edge samples, and a skip counted as lost at a full buffer differs
+  only in the cycle before a stalled buffer drains, where the next word
+  overflows the buffer in the design as well.
 - The own four-state check runs on the synthesized netlist, because Icarus
   cannot read the packed array parameters of the CRC units.
 - The macros are modelled by the kit's fakeram views with typical timing
-  only, so their power and the drop they cause are estimates.
+  only, so their power, the drop they cause and the paths through them are
+  estimates.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing its
-packages. It runs `signoff run signoff/lnk_top.toml --only
-lock,design,bench,coverage,mutants`, the flow through global placement,
-`signoff run --early` on the placed database and the floorplan check
-`scripts/check_floorplan.tcl`. On a clean clone of commit `726bdec` with an
-empty home folder, `.ci/run` ended with 4 passed and 0 failed in 34 minutes
-on an otherwise idle machine, 14 minutes over the 20-minute aim, about half of it
-synthesis and placement of the full block.
+packages. It runs the flow through global placement, `signoff run --early`
+on the placed database and the floorplan check `scripts/check_floorplan.tcl`,
+with `signoff run signoff/lnk_top.toml --only
+lock,design,bench,coverage,mutants` beside them on 6 threads in a folder of
+its own. On a clean clone of commit `61f64d0` with an empty home folder,
+`.ci/run` ended with 4 passed and 0 failed in 24 min 40 s, of which the
+flow through global placement took most; a sign-off run on 8 threads
+shared the machine for its last 12 minutes. The aim is 20 minutes.
 
 | Command | What it does |
 | --- | --- |
@@ -161,7 +154,7 @@ synthesis and placement of the full block.
 | `make checks` | the own checks: four-state, latency, Vt mix, clock trees, Gray buses, PHY receive |
 | `make power-sources` | the bump feed points for sign-off's drop analysis, from the floorplan |
 | `make check-faults` | every own check on a bad input, each expected to fail |
-| `make signoff` | the whole flow from a clean build, sign-off and the own checks |
+| `make signoff` | the whole flow from a clean build, the views, sign-off and the own checks |
 
 Only a `SIGNOFF PASS` from `signoff run signoff/lnk_top.toml` counts as
 signed off. The project needs the installed `signoff` command, which is its
