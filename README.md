@@ -21,7 +21,7 @@ data buffer macros under the fabric pins. The routed layout of run 13 is in
 ## Status
 
 The design is not signed off, and release 1.0 has not been made. The RTL is
-frozen at commit `09085d5`. Run 13 is the first complete routed run: run
+frozen at commit `09085d5`. Run 13 is the first run routed to the end: run
 11's global-routed database (flow of commit `188a88a`) detailed-routed to
 zero router markers in seven passes on 14 threads, through the ECO stage of
 commit `18e43b2`, fill and the GDS. Its full sign-off run, `signoff run
@@ -30,7 +30,7 @@ gave SIGNOFF FAIL with 27 checks passed and electrical alone failed (`runs/signo
 LVS, parasitics, clocks and timing in both modes now pass; electrical fails
 on 84 pins of slew on two high-fanout nets and one port, listed in
 `signoff/pending`. No `make signoff` from a clean checkout was run: it
-rebuilds from synthesis and routes for about 2.5 hours, which did not fit
+rebuilds from synthesis to the GDS in about four hours (2.5 of them detailed routing) before sign-off, which did not fit
 the session beside run 13. Figures below come from run 13 unless another run
 is named.
 
