@@ -191,13 +191,16 @@ power-sources: $(RESULTS)/2_floorplan.odb
 # checks on the result. Every step runs even after a failure.
 REPORTS = $(WORK)/reports/asap7/lnk_top/base
 
+# Sign-off runs alone once the flow has ended, so it gets the router's count
+SIGNOFF_CORES ?= $(ROUTE_CORES)
+
 signoff:
 	$(MAKE) --no-print-directory clean-flow
 	@failed=0; \
 	for step in "$(MAKE) --no-print-directory gds" \
 	            "$(MAKE) --no-print-directory views" \
 	            "$(MAKE) --no-print-directory check-views" \
-	            "$(SIGNOFF) -j $(NUM_CORES) --record" \
+	            "$(SIGNOFF) -j $(SIGNOFF_CORES) --record" \
 	            "env ODB_FILE=$(RESULTS)/6_final.odb FLOW_CONFIG=flow/config.mk REQUIRE_CHAINS=1 openroad -exit -no_splash scripts/check_floorplan.tcl" \
 	            "python3 scripts/scan_shift_sim.py --odb $(RESULTS)/6_final.odb --chains $(REPORTS)/scan_chains.rpt" \
 	            "$(MAKE) --no-print-directory checks CHECK_VT_ODB=$(RESULTS)/6_final.odb"; do \

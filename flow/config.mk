@@ -102,6 +102,12 @@ export POST_CTS_TCL           = $(LNK_FLOW_DIR)/post_cts.tcl
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 10
 
+# Repair fixes slew to 80% of the Liberty limit of 0.32 ns. Run 13 repaired
+# with no margin on estimated wires, and its routed, extracted slew then read
+# up to 0.350 ns, 9.4% over the limit, on two BUFx10 nets of 84 and 112 loads
+# and one scan output buffer.
+export SLEW_MARGIN            = 20
+
 # ============================================================================
 # Routing and reports
 # ============================================================================
