@@ -169,9 +169,11 @@ check-views:
 	echo "$$failed failed"; \
 	test $$failed -eq 0
 
-# A copy of the views whose SPEF lacks one net, which the read-back must fail
+# A copy of the views whose SPEF lacks one net, which the read-back must fail,
+# and the shift read-back's clock gate copy against the kit's own file
 check-views-fault:
 	env FLOW_HOME=$(FLOW_HOME) tests/cases/views_spef_missing_net.sh $(VIEWS)
+	env FLOW_HOME=$(FLOW_HOME) tests/cases/icg_scan_enable_held.sh $(WORK)/cases/icg_scan_enable_held
 
 # ============================================================================
 # Supply feed points
@@ -234,7 +236,8 @@ ci:
 	passed=0; failed=0; \
 	for step in "$(MAKE) --no-print-directory global-place" \
 	            "$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb" \
-	            "$(CHECK_FLOORPLAN)"; do \
+	            "$(CHECK_FLOORPLAN)" \
+	            "env FLOW_HOME=$(FLOW_HOME) tests/cases/icg_scan_enable_held.sh $(CI_DIR)/icg_scan_enable_held"; do \
 	  echo "=== $$step"; \
 	  if $$step; then passed=$$((passed + 1)); echo "=== PASS"; \
 	  else failed=$$((failed + 1)); echo "=== FAIL"; fi; \

@@ -31,8 +31,10 @@ proc guarded {script} {
   }
 }
 
+source [file join [file dirname [info script]] clock_gate_liberty.tcl]
+
 # The kit's own warning on timing groups from output ports is left out
-proc read_cell_libraries {corner} {
+proc read_cell_libraries {corner {mode func}} {
   if {[llength [info commands suppress_message]]} {
     suppress_message STA 1212
   } else {
@@ -42,7 +44,11 @@ proc read_cell_libraries {corner} {
   foreach flavour {RVT LVT SLVT} {
     foreach pattern {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                      SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-      read_liberty $::platform_dir/lib/NLDM/asap7sc7p5t_[format $pattern $flavour $process]
+      set lib_file $::platform_dir/lib/NLDM/asap7sc7p5t_[format $pattern $flavour $process]
+      if {$mode eq "shift" && [string match "SEQ_*" $pattern]} {
+        set lib_file [unconditioned_clock_gates $lib_file]
+      }
+      read_liberty $lib_file
     }
   }
   read_liberty $::platform_dir/lib/NLDM/fakeram_256x128.lib
@@ -260,7 +266,7 @@ if {$mode ni {func shift} || $corner ni {slow fast}} {
 }
 
 guarded {
-  read_cell_libraries $corner
+  read_cell_libraries $corner $mode
   read_verilog $views_dir/$design.v
   link_design $design
   read_spef $views_dir/${design}_$corner.spef
