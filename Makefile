@@ -190,7 +190,9 @@ power-sources: $(RESULTS)/2_floorplan.odb
 # ============================================================================
 
 # Rebuilds the block from synthesis, then runs sign-off and the project's own
-# checks on the result. Every step runs even after a failure.
+# checks on the result. Every step runs even after a failure, and so does
+# every own check (make -k): in the release run, a miss of check-clocks
+# stopped the checks before check-gray and check-phy-rx.
 REPORTS = $(WORK)/reports/asap7/lnk_top/base
 
 # Sign-off runs alone once the flow has ended, so it gets the router's count
@@ -205,7 +207,7 @@ signoff:
 	            "$(SIGNOFF) -j $(SIGNOFF_CORES) --record" \
 	            "env ODB_FILE=$(RESULTS)/6_final.odb FLOW_CONFIG=flow/config.mk REQUIRE_CHAINS=1 openroad -exit -no_splash scripts/check_floorplan.tcl" \
 	            "python3 scripts/scan_shift_sim.py --odb $(RESULTS)/6_final.odb --chains $(REPORTS)/scan_chains.rpt" \
-	            "$(MAKE) --no-print-directory checks CHECK_VT_ODB=$(RESULTS)/6_final.odb"; do \
+	            "$(MAKE) --no-print-directory -k checks CHECK_VT_ODB=$(RESULTS)/6_final.odb"; do \
 	  echo "=== $$step"; \
 	  if $$step; then echo "=== PASS"; else failed=$$((failed + 1)); echo "=== FAIL"; fi; \
 	done; \

@@ -14,14 +14,16 @@ receive queues, and leave as headers and carriers on the north edge. Fabric
 traffic takes the opposite path through the transmit queues, packing, the
 replay buffer and the transmit gearbox back to the south edge.
 
-The block is not yet signed off. The outline, pin, supply strap, bump,
-macro and scan figures below are those of run 11, measured on its floorplan,
-placement and clock-tree databases, which run 13 routed and finished without
-changing them. Figures marked run 13 come from that routed database with
-sign-off's extracted parasitics; those still marked run 10 were not taken
-again. Each figure is marked with its run. The function, ports and
-registers are those of the Kamchatka-LNK Interface and the Kamchatka-LNK
-Link Layer Specification.
+The block is signed off in release 1.0: run 14, one ``make signoff`` from a
+clean clone of the repository, gave SIGNOFF PASS with extracted parasitics
+in both modes at both corners. One of the project's own checks misses, the
+clock lead of one data buffer macro at the fast corner (section 10). The
+outline, pin, supply strap, bump, macro and scan figures below were first
+measured on run 11's databases; run 14 rebuilt them from the same files and
+gave the same outline, keep-out and pin counts. Figures marked run 14 come
+from its routed database with sign-off's extracted parasitics. Each figure
+is marked with its run. The function, ports and registers are those of the
+Kamchatka-LNK Interface and the Kamchatka-LNK Link Layer Specification.
 
 2 Outline and pins
 ==================
@@ -77,8 +79,8 @@ West   M4     70     Register ring, with ``ring_clk``           y 12.06 to 32.17
 Each lane's receive group holds ``phy_rx_dataN[15:0]``, ``phy_rx_ctlN``,
 ``rx_clkN``, ``rx_rst_nN`` and ``phy_rx_dataN[31:16]`` in that order, so the
 lane clock sits in the middle of its data. The east edge has no pins. The
-drawing of the placed floorplan of run 11, with the units shaded and the pin
-groups marked, is ``runs/11_floorplan.png``.
+drawing of the placed floorplan of run 14, with the units shaded and the pin
+groups marked, is ``runs/14_floorplan.png``.
 
 2.3 PHY keep-out
 ----------------
@@ -124,21 +126,21 @@ of each net, with 48 feed points on VDD and 54 on VSS. The VDD bump centred at
 between y = 26 and 28 um.
 
 The block's share of the static drop limit is 3% of the supply on each net,
-from the feed points down to the cells. The drop of run 13, on run 11's
+from the feed points down to the cells. The drop of run 14, on run 11's
 outline and feed points, at the workload's activity is listed below, with
-run 10's for comparison.
+run 13's for comparison.
 
 =============================== ================ ================= =================
-Figure                          Limit            Run 10            Run 13
+Figure                          Limit            Run 13            Run 14
 =============================== ================ ================= =================
-Static drop, VDD                3%               2.69%             2.61% (18.3 mV)
-Static drop, VSS                3%               2.86% (19.99 mV)  2.49% (17.4 mV)
+Static drop, VDD                3%               2.61% (18.3 mV)   2.61% (18.3 mV)
+Static drop, VSS                3%               2.49% (17.4 mV)   2.49% (17.4 mV)
 Power, workload, typical        none             114.1 mW          114.1 mW
 =============================== ================ ================= =================
 
-The worst drop of run 13 lies at the data buffer macros under the north
+The worst drop of run 14 lies at the data buffer macros under the north
 edge, ``u_rx_databuf.g_macro[3]`` on VDD and ``u_tx_databuf.g_macro[1]`` on
-VSS. Run 10's power included 72.5 mW for the ten macros.
+VSS. Run 14's power includes 72.5 mW for the ten macros.
 
 The macro share of the power, and with it part of the drop, rests on the
 macros' typical-only models (section 6).
@@ -150,23 +152,24 @@ macros' typical-only models (section 6).
 ----------
 
 The block has ten clock inputs, all asynchronous to one another. Their
-sources and the tree figures of run 10 at the register clock pins, from the
+sources and the tree figures of run 14 at the register clock pins, from the
 routed database with extracted parasitics, are listed below. The mean arrival
-is the average clock latency of the registers of that clock, from which the
-port budgets of section 5 count.
+is sign-off's mean clock latency of the registers of that clock, from which
+the port budgets of section 5 count. The latest arrival and the skew are
+those of ``make check-clocks`` (``runs/14_clocks.txt``).
 
 ============= ===================== ========== ========== ================ ================ ==============
 Clock         Source                Period     Pin        Mean arrival,    Latest arrival,  Skew, slow
-                                                          slow / fast      slow             (run 10)
-                                                          (run 10)         (run 10)
+                                                          slow / fast      slow             (run 14)
+                                                          (run 14)         (run 14)
 ============= ===================== ========== ========== ================ ================ ==============
-``core_clk``  chip PLL              1,000 ps   north,     258.7 / 161.1 ps 304.0 ps         67.3 ps
+``core_clk``  chip PLL              1,000 ps   north,     270.9 / 166.5 ps 322.7 ps         61.0 ps
                                                centre
-``rx_clkN``   PHY clock recovery,   999.7 ps   south, in  162.9 to 182.7 / 200.2 ps or less 21.0 ps or less
-              lane N                           lane N's   98.3 to 108.0 ps
+``rx_clkN``   PHY clock recovery,   999.7 ps   south, in  165.3 to 185.1 / 205.5 ps or less 23.6 ps or less
+              lane N                           lane N's   99.4 to 108.8 ps
                                                receive
                                                group
-``ring_clk``  chip, register ring   10,000 ps  west, in   129.9 / 78.9 ps  146.8 ps         14.0 ps
+``ring_clk``  chip, register ring   10,000 ps  west, in   129.8 / 79.3 ps  146.3 ps         12.0 ps
                                                the ring
                                                group
 ============= ===================== ========== ========== ================ ================ ==============
@@ -224,20 +227,20 @@ last column. The budgets of the functional mode are listed below.
 
 ===================================== ============ =================== ============== =======================
 Ports                                 Clock        Budget, min / max   Counted from   At the clock pin, slow;
-                                                                                      fast (run 10)
+                                                                                      fast (run 14)
 ===================================== ============ =================== ============== =======================
 ``phy_rx_dataN``, ``phy_rx_ctlN``     ``rx_clkN``  input 40 / 400 ps   lane clock pin 40 / 400 ps;
                                                                                       40 / 400 ps
-``phy_tx_dataN``, ``phy_tx_ctlN``     ``core_clk`` output 0 / 400 ps   mean arrival   -278.2 / 160.9 ps;
-                                                                                      -172.3 / 250.2 ps
-``fab_*`` inputs                      ``core_clk`` input 0 / 500 ps    mean arrival   239.1 / 778.2 ps;
-                                                                                      149.8 / 672.3 ps
-``fab_*`` outputs                     ``core_clk`` output 0 / 500 ps   mean arrival   -278.2 / 260.9 ps;
-                                                                                      -172.3 / 350.2 ps
-``ring_in_*``, ``ring_out_*`` inputs  ``ring_clk`` input 0 / 4,000 ps  mean arrival   119.6 / 4,141.3 ps;
-                                                                                      73.0 / 4,084.7 ps
-``ring_in_*``, ``ring_out_*`` outputs ``ring_clk`` output 0 / 4,000 ps mean arrival   -141.3 / 3,880.4 ps;
-                                                                                      -84.7 / 3,927.0 ps
+``phy_tx_dataN``, ``phy_tx_ctlN``     ``core_clk`` output 0 / 400 ps   mean arrival   -291.8 / 149.9 ps;
+                                                                                      -178.0 / 245.0 ps
+``fab_*`` inputs                      ``core_clk`` input 0 / 500 ps    mean arrival   250.1 / 791.8 ps;
+                                                                                      155.0 / 678.0 ps
+``fab_*`` outputs                     ``core_clk`` output 0 / 500 ps   mean arrival   -291.8 / 249.9 ps;
+                                                                                      -178.0 / 345.0 ps
+``ring_in_*``, ``ring_out_*`` inputs  ``ring_clk`` input 0 / 4,000 ps  mean arrival   118.9 / 4,140.7 ps;
+                                                                                      74.0 / 4,084.7 ps
+``ring_in_*``, ``ring_out_*`` outputs ``ring_clk`` output 0 / 4,000 ps mean arrival   -140.7 / 3,881.1 ps;
+                                                                                      -84.7 / 3,926.0 ps
 ``scan_in``, ``scan_out``             clock at the input and output    mean arrival   by clock, in the SDC
                                       chain end    0 / 500 ps
 Reset inputs                          none         path to the first   asynchronous   --
@@ -263,14 +266,14 @@ may change 40 ps after the rising edge of ``rx_clkN`` at the pin and is
 stable 400 ps after it. The block meets setup and hold against that pin
 edge, so the delay of each lane clock tree is covered inside the block. The
 check (``make check-phy-rx``) times each lane from its clock pin on the
-routed database with extracted parasitics. Its run 10 results are listed
+routed database with extracted parasitics. Its run 14 results are listed
 below.
 
 =============================== ================ ================
 Check                           Slow             Fast
 =============================== ================ ================
-Worst setup slack, all lanes    +329.8 ps        --
-Worst hold slack, all lanes     --               +11.9 ps
+Worst setup slack, all lanes    +330.1 ps        +486.0 ps
+Worst hold slack, all lanes     +36.4 ps         +14.4 ps
 =============================== ================ ================
 
 Sign-off counts the same window from the mean register arrival of each lane
@@ -319,14 +322,17 @@ corners. The figures that rest on it are therefore estimates:
 
 - timing through the macros, which carry a 10% derate early and late at
   both corners in place of corner views,
-- the macro power of 72.5 mW of 114.1 mW (run 10, workload, typical) and
+- the macro power of 72.5 mW of 114.1 mW (run 14, workload, typical) and
   its share of the static drop,
-- the early clock at each macro clock pin, 1.5 to 71.5 ps ahead of the
-  registers that feed the macro at the slow corner, on the clock-tree
-  database with estimated wires (run 11),
-- the hold buffers on the macro inputs where that lead is short, 441 on 409
-  of the 1,430 inputs after the tree, with 109 of them on
-  ``u_rx_databuf.g_macro[2]``, whose write clock leads by 1.5 ps (run 11).
+- the early clock at each macro clock pin, 0.8 to 70.5 ps ahead of the
+  registers that feed the macro at the slow corner on run 14's routed
+  database with extracted parasitics, and -10.7 to 55.7 ps at the fast one,
+  where the write clock of ``u_rx_databuf.g_macro[2]`` arrives after its
+  registers (section 10),
+- the hold buffers on the macro inputs where that lead is short, 625 on the
+  1,430 inputs, at most 3 on one pin (run 14), and the worst hold path of
+  the block, +1.1 ps at the fast corner into ``wdata_in[28]`` of
+  ``u_tx_databuf.g_macro[0]``.
 
 7 Scan
 ======
@@ -440,38 +446,48 @@ only on the LEF views, because the macros' Liberty views have no supply pins.
 --------------
 
 ``make views`` builds the views from the routed database after ``make gds``,
-in about 14 minutes, and ``make check-views`` reads them back in about 4
-(run 10). The read-back loads the LEF and both Liberty views in OpenROAD,
+in about 8 minutes, and ``make check-views`` reads them back in about 3
+(run 14). The read-back loads the LEF and both Liberty views in OpenROAD,
 links the netlist with supply pins on the LEF views, and times the netlist
 with each SPEF and SDC in OpenSTA at each mode and corner. It fails on any error or warning, on
 a loaded net without parasitics and on an incomplete ``check_setup``.
 ``make check-views-fault`` shows it failing on a SPEF from which one net was
-removed. To build the views of a copied flow tree without running the flow
+removed.
+
+The kit's clock gate cells time the clock to the falling edge of ``GCLK``
+by two arcs, each under a ``when`` condition on ``ENA`` and ``SE``. With
+``SE`` held at 1, as ``scan_en`` holds it in the shift mode, OpenSTA passes
+no clock through the gate, and every register behind one is left
+unchecked: 11,607 endpoints on the views of run 13. The shift sessions
+therefore read the kit's sequential Liberty files from a copy, written at
+run time beside the read-back logs, without the conditions on the ``GCLK``
+arcs; OpenSTA then takes the worse of the two arcs. The functional sessions
+read the kit's files as delivered. The accelerator's own shift-mode timing
+in OpenSTA needs the same copy. The case ``tests/cases/icg_scan_enable_held.sh``
+shows one gate and one register, unclocked on the kit's file and clocked on
+the copy. To build the views of a copied flow tree without running the flow
 again, the GDS is named as old, for example ``make views WORK=/path/lnk_top
 -o /path/lnk_top/results/asap7/lnk_top/base/6_final.gds``. The results on
-run 10 are recorded in Run 10: Hand-off Views, among the flow run records.
+run 14 are recorded in Run 14: Release Run, make signoff from a Clean Clone,
+among the flow run records.
 
 10 Open items
 =============
 
-The following items are open on run 13, the latest routed database, and
-must be closed or accepted before the views are final:
+The following items are open on run 14, the release run:
 
-- Sign-off's electrical check fails on 84 pins over the 0.32 ns slew limit
-  at the slow corner, worst 0.350 ns, on two nets that one BUFx10 each
-  drives to 112 and 84 loads and on the ``scan_out[8]`` port buffer.
-- Timed on the kit's Liberty files as delivered, the shift-mode SDC leaves
-  11,607 endpoints without a check, most of them scan inputs, because of the
-  ``when`` conditions on the clock gate cells' arcs (runs 10 and 13).
-  Sign-off reads copies without those conditions, and the accelerator's
-  shift-mode timing must do the same.
+- The write clock pin of ``u_rx_databuf.g_macro[2]`` arrives 10.7 ps after
+  the mean of the registers that feed it at the fast corner, and 0.8 ps
+  ahead at the slow corner, where the plan hangs each macro clock about
+  50 ps ahead. Sign-off's hold check at that macro's inputs passes. The
+  clock tree stage picks the macro's tree net by a delay measured on its
+  previous choice and does not bound the resulting lead; the fix changes
+  the tree and is not in release 1.0.
+- Hold slack at the fast corner is +1.1 ps, at a data buffer macro input.
+  Flat timing at the accelerator can read a few picoseconds worse than the
+  block alone, so this block's port and macro input hold should be timed
+  flat.
 - The macro figures of section 6 are estimates until the macros have corner
   views.
-- The tree figures of section 4.1, the port delays at the pins, the drop and
-  the power above are those of run 10; the clock report, Gray bus report and
-  PHY receive check of run 13 are in the flow run records
-  (``runs/13_clocks.txt``, ``runs/13_gray_bus.rpt``, ``runs/13_closure.rst``).
-
-Run 10's 16 open nets, which held its views' read-back, came from its ECO
-stage's swaps, not from the router. Run 13's route ended without markers,
-and its ECO stage applies the swaps to the routed database as read.
+- The shift-mode timing of the views needs the kit's sequential Liberty
+  files without the ``when`` conditions on the clock gate arcs (section 9.2).

@@ -742,7 +742,12 @@ clock gate is taken off the tree before it is built, upsized to
 the build on the tree net whose arrival is about 50 ps ahead of the mean
 clock arrival of the registers that feed the macro, through a ``BUFx12`` of
 its own at that net's driver. The macro then samples its inputs before they
-change, which covers most of its hold time without buffers on every pin.
+change, which covers most of its hold time without buffers on every pin. The
+net is picked by the delay from the buffer to the macro pin measured on the
+net picked before, and the resulting lead is not bounded: in run 14 it
+ranged from 0.8 to 70.5 ps at the slow corner, routed and extracted, and the
+write clock of ``u_rx_databuf.g_macro[2]`` arrived 10.7 ps after its
+registers at the fast corner.
 
 13.7 Routing
 ------------
@@ -751,8 +756,9 @@ Signals are routed on M2 to M7 and the clock on M4 to M7. Global routing
 reserves a quarter of every layer. A reservation of half of M2, 40% of M3
 and a tenth of M5 to M7 moved long connections up, but it raised the
 detailed router's work in its first pass from 5.7 to 9.8 processor hours.
-The detailed router runs to convergence on 14 threads. In run 13 its
-first pass left 28,288 markers and its seventh none, in 2 h 28 min. Run 10's markers
+The detailed router runs to convergence on 14 threads. In run 14, the
+release run, its first pass left 28,493 markers and its seventh none, in
+1 h 17 min. Run 10's markers
 followed the M2 and M3 load and the pin density, and a fifth of them lay on
 the M3 and M4 pads of the grid's via stacks under the M5 straps, so those
 pads are placed on the routing tracks.
@@ -761,7 +767,10 @@ pads are placed on the routing tracks.
 ------------------
 
 Timing is repaired with no setup margin and a hold margin of 10 ps, at the
-slow corner for setup and the fast one for hold, from placement on. The
+slow corner for setup and the fast one for hold, from placement on. Slew is
+repaired to 80% of the Liberty limit of 0.32 ns, because run 13, repaired
+with no margin on estimated wires, read up to 0.350 ns once routed and
+extracted; run 14 read 0.292 ns at the worst corner. The
 margin covers the flow's estimate against extraction, since run 10's worst
 hold path stood at +9.4 ps after the tree and at +2.9 ps at sign-off. The
 port budgets count from the built tree, so the constraints are read again

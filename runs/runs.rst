@@ -29,6 +29,7 @@ Run   Design                       Stage         WNS (ps)  TNS (ns)  Hold (ps) O
 11    RTL 09085d5, chains by leaf  detail route  -18.2     -0.023    --        0         3,006  15,782
 12a   run 11, density 0.50         detail route  -42.6     -0.084    --        0         25,820 15,862
 13    run 11 routed clean, ECO     sign-off      +15.8     0         +5.8      0         0      15,782
+14    release, clean make signoff  sign-off      +9.6      0         +1.1      0         0      15,802
 ===== ============================ ============= ========= ========= ========= ========= ====== ==========
 
 Run 06 tried the clock tree settings and the macro clock hook and was not
@@ -56,6 +57,14 @@ macros. Runs 13a and 13b were its first two ECO stages: 13a left 158 nets
 without wires, and 13b, which routed them again, was stopped. Run 10's 16
 open nets had the same cause as run 13a's, its ECO stage's swaps, and not
 the router.
+
+Run 14 is the release run of release 1.0: one ``make signoff`` on a clean
+clone of commit ``f9ba0b3``, from synthesis to the GDS, the views and their
+read-back, sign-off and the own checks, followed by ``signoff run
+signoff/lnk_top.toml --release`` (``runs/14_release.rst``). It differs from
+run 13 by the flow's slew margin alone. Its slack is sign-off's, extracted,
+in both modes, its DRC count the router's after its seventh and last pass,
+and its area the placed cell area without fill and taps and the macros.
 
 Run 11's own route was stopped after two passes; run 13 routed its
 database. Run 12a stopped in detailed routing and has no routed database.

@@ -7,7 +7,7 @@ with 96-bit headers and 256-bit carriers. It is built flat as `lnk_top` in
 ASAP7 at a 1.0 GHz core clock, with about 65,000 synthesized cells and ten
 SRAM macros, by OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Placed floorplan of run 11, cells shaded by unit](runs/11_floorplan.png)
+![Placed floorplan of run 14, the release run, cells shaded by unit](runs/14_floorplan.png)
 
 The PHY lanes enter on the south edge on both sides of the PLL keep-out and
 feed the elastic buffers along that edge. Received traffic climbs the west
@@ -15,92 +15,104 @@ half through alignment, CRC and the receive queues to the fabric receive
 pins on the north edge, and fabric traffic comes down the east half through
 the transmit queues, packing, replay and the transmit gearbox to the lanes.
 The two replay macros stand on the east and west edges and the four pairs of
-data buffer macros under the fabric pins. The routed layout of run 13 is in
-`runs/13_routed.png`.
+data buffer macros under the fabric pins. The routed layout of run 14 is in
+`runs/14_routed.png`.
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made. The RTL is
-frozen at commit `09085d5`. Run 13 is the first run routed to the end: run
-11's global-routed database (flow of commit `188a88a`) detailed-routed to
-zero router markers in seven passes on 14 threads, through the ECO stage of
-commit `18e43b2`, fill and the GDS. Its full sign-off run, `signoff run
-signoff/lnk_top.toml --record` on commit `068040b` with no pending rows,
-gave SIGNOFF FAIL with 27 checks passed and electrical alone failed (`runs/signoff.csv`, `runs/13_closure.rst`). Routing, DRC,
-LVS, parasitics, clocks and timing in both modes now pass; electrical fails
-on 84 pins of slew on two high-fanout nets and one port, listed in
-`signoff/pending`. No `make signoff` from a clean checkout was run: it
-rebuilds from synthesis to the GDS in about four hours (2.5 of them detailed routing) before sign-off, which did not fit
-the session beside run 13. Figures below come from run 13 unless another run
-is named.
+Release 1.0 is the design at commit `f9ba0b3`: RTL frozen at `09085d5`, the
+flow last changed in `7c2faa9`. Its release run, run 14, is one `make
+signoff` on a clean clone of that commit, with `build/` linked to an empty
+folder (`runs/14_release.rst`): the flow rebuilt the block from synthesis to
+the GDS in 2 h 14 min, detailed routing ended with no marker after seven
+passes, the views read back clean in all six sessions, and `signoff run
+signoff/lnk_top.toml --record` gave **SIGNOFF PASS** with 27 checks passed,
+no pending row and the rest not applicable (`runs/signoff.csv`). `signoff
+run signoff/lnk_top.toml --release` on the same build then gave **SIGNOFF
+PASS** under the release bars, with 28 checks passed, the record check
+among them, matching all 16 figures of `runs/signoff.csv`.
+
+One own check misses, so `make signoff` ended with 1 of its 7 steps failed:
+the macro clock lead of `make check-clocks` at the fast corner, where the
+write clock of one receive data buffer macro arrives 10.7 ps after the
+registers that feed it (open items). Every other own check passes. Figures
+below come from run 14.
 
 | Item | State |
 | --- | --- |
 | Specification, interface, review table, protocol models | closed |
 | RTL, full size, `EB_DEPTH` 12 | frozen at `09085d5` |
 | Testbench on RTL: 12 runs, coverage, mutants | closed, in CI |
-| Netlist against RTL (rtl, equiv, gatesim) | pass, run 13 sign-off |
-| Constraints, floorplan, pins, macros, power grid, scan | closed; outline of run 11 |
-| Clock trees and hold repair | closed; chains by leaf cut the hold buffers from 8,467 to 2,134 after the tree (run 11) |
-| Detailed route | closed: 28,288 markers after the first pass, none after the seventh, 2 h 28 min on 14 threads (run 13) |
-| ECO stage | Vt swaps applied to the routed database as read, every wire kept (run 13c); cell additions route again the touched nets (shown on a small block, `runs/11_eco.rst`) |
-| Fill, GDS, hand-off views and their read-back | built from run 13; read-back passes layout, netlist and both functional timing sessions, and fails the two shift sessions on the kit's Liberty `when` conditions (`runs/13_closure.rst`, section 6) |
-| Integration notes | `doc/integration.rst`, figures of runs 10, 11 and 13 |
-| Full sign-off run in both modes | run 13: SIGNOFF FAIL, 27 checks passed, electrical failed |
+| Netlist against RTL (rtl, equiv, gatesim) | pass, run 14 sign-off |
+| Constraints, floorplan, pins, macros, power grid, scan | closed; outline of run 11, rebuilt in run 14 |
+| Clock trees and hold repair | register trees closed; one macro clock pin lags its feeding registers by 10.7 ps at the fast corner (open) |
+| Detailed route | closed: 28,493 markers after the first pass, none after the seventh, 1 h 17 min on 14 threads (run 14) |
+| ECO stage | Vt swaps applied to the routed database as read, every wire kept (run 13c); run 14 met timing at the stage and kept its routed database; cell additions route again the touched nets (shown on a small block, `runs/11_eco.rst`) |
+| Fill, GDS, hand-off views and their read-back | closed: built by run 14, all six read-back sessions pass |
+| Integration notes | `doc/integration.rst`, figures of runs 11 and 14 |
+| Full sign-off run in both modes | closed: run 14, SIGNOFF PASS |
+| Release 1.0 | commit `f9ba0b3`, run 14 (`runs/14_release.rst`) |
 
 ## Targets and results
 
-Each figure names the run that made it. Run 13 is run 11's database (flow
-of commit `188a88a`, RTL `09085d5`) routed and finished by the flow of
-commit `18e43b2`. Its sign-off figures come from one full run, `signoff run
-signoff/lnk_top.toml --record` (`runs/signoff.csv`), and the own checks ran
-on its routed database with sign-off's extracted parasitics.
+Each figure names the run that made it. Run 14 is the release run, `make
+signoff` on a clean clone of commit `f9ba0b3`. Its sign-off figures come from
+`signoff run signoff/lnk_top.toml --record` (`runs/signoff.csv`), and the own
+checks ran on its routed database with sign-off's extracted parasitics.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput, lesser direction | at least 930 half-flits per 1,000 cycles | 937 | bench `workload`, run 13 sign-off |
-| Receive latency | at most 8 cycles | 7 | `make check-latency`, run 13 |
-| Transmit latency | at most 10 cycles | 8 | `make check-latency`, run 13 |
+| Throughput, lesser direction | at least 930 half-flits per 1,000 cycles | 937 | bench `workload`, run 14 sign-off |
+| Receive latency | at most 8 cycles | 7 | `make check-latency`, run 14 |
+| Transmit latency | at most 10 cycles | 8 | `make check-latency`, run 14 |
 | Lost or corrupted flits with 4 ns skew, ±300 ppm, CRC errors, resets | none | none in 12 runs | bench, all runs |
-| Line and branch coverage | at least 90% | 99.3% and 99.0% | run 13 sign-off, in CI |
-| Mutants caught, all and control | 85% and 70% | 90.0% and 95.0% | run 13 sign-off, in CI |
-| Gate simulation, synthesized and routed netlists | every run from 4 starts | 24 of 24 | run 13 sign-off |
-| Equivalence and netlist against RTL | proved | pass | run 13 sign-off |
-| Structure and crossings | no unlisted latch or crossing | pass | run 13 sign-off |
-| Setup slack, both modes, extracted | 0 | +15.8 ps (func, slow) | run 13 sign-off |
-| Hold slack, both modes, extracted | 0 | +5.8 ps (fast) | run 13 sign-off |
-| core_clk insertion and skew, slow, extracted | 350 ps, 80 ps | 314.9 ps, 57.2 ps | `make check-clocks`, run 13 |
-| rx_clk insertion and skew, slow, extracted | 350 ps, 80 ps | 205.1 ps, 22.8 ps at most | `make check-clocks`, run 13 |
-| Clock slew at register pins | 60 ps | pass | run 13 sign-off |
-| Data slew | Liberty's and the SDC's | 84 pins over, worst 0.350 ns against 0.32 ns (fails) | run 13 sign-off |
-| Gray pointer buses, delay and bit skew, extracted | 700 ps, 120 ps | 140.2 ps, 23.2 ps (slow); 69.5 ps, 14.1 ps (fast) | `make check-gray`, `runs/13_gray_bus.rpt` |
-| SLVT share of cells | at most 32% | 16.0% | `make check-vt`, run 13 |
-| Static IR drop at the bumps | at most 3% per rail | 2.61% VDD, 2.49% VSS | run 13 sign-off |
-| Power, workload, typical corner | none | 114.1 mW | run 13 sign-off |
-| PHY receive setup and hold from the lane clock pin, extracted | 0 | +327.5 ps setup (slow), +14.0 ps hold (fast) | `make check-phy-rx`, run 13 |
-| Control outputs known after reset, four-state | all | 15 of 15, synthesized netlist | `make check-four-state`, run 13 |
-| Scan shift through every chain | every chain | 16 of 16 chains | `scripts/scan_shift_sim.py`, run 13 routed database |
-| Floorplan and scan targets | `scripts/check_floorplan.tcl` | 8 of 8 on the routed database | run 13 |
-| Routing, DRC, LVS | clean | pass: no open net, no rule item, deck on 64 of 320 windows, LVS traced clean | run 13 sign-off |
-| Outline at 53% starting utilization of the scanned netlist | die area at most 29,700 um2 | 195.76 x 151.42 um, 29,642 um2 | run 13 |
+| Line and branch coverage | at least 90% | 99.3% and 99.0% | run 14 sign-off, in CI |
+| Mutants caught, all and control | 85% and 70% | 90.0% and 95.0% | run 14 sign-off, in CI |
+| Gate simulation, synthesized and routed netlists | every run from 4 starts | 24 of 24 | run 14 sign-off |
+| Equivalence and netlist against RTL | proved | pass | run 14 sign-off |
+| Structure and crossings | no unlisted latch or crossing | pass | run 14 sign-off |
+| Setup slack, both modes, extracted | 0 | +9.6 ps (func, slow) | run 14 sign-off |
+| Hold slack, both modes, extracted | 0 | +1.1 ps (fast) | run 14 sign-off |
+| core_clk insertion and skew, slow, extracted | 350 ps, 80 ps | 322.7 ps, 61.0 ps | `make check-clocks`, run 14 |
+| rx_clk insertion and skew, slow, extracted | 350 ps, 80 ps | 205.5 ps, 23.6 ps at most | `make check-clocks`, run 14 |
+| Macro clock pins ahead of their feeding registers | 0 to 100 ps, both corners | 0.8 ps at least (slow); -10.7 ps at one pin (fast, fails) | `make check-clocks`, run 14 |
+| Clock slew at register pins | 60 ps | pass | run 14 sign-off |
+| Data slew | Liberty's and the SDC's | 0 pins over; worst 0.284 ns (slow), 0.292 ns (fast) against 0.32 ns | run 14 sign-off |
+| Gray pointer buses, delay and bit skew, extracted | 700 ps, 120 ps | 135.8 ps, 24.2 ps (slow); 67.9 ps, 11.9 ps (fast) | `make check-gray`, `runs/14_gray_bus.rpt` |
+| SLVT share of cells | at most 32% | 15.9% | `make check-vt`, run 14 |
+| Static IR drop at the bumps | at most 3% per rail | 2.61% VDD, 2.49% VSS | run 14 sign-off |
+| Power, workload, typical corner | none | 114.1 mW | run 14 sign-off |
+| PHY receive setup and hold from the lane clock pin, extracted | 0 | +330.1 ps setup (slow), +14.4 ps hold (fast) | `make check-phy-rx`, run 14 |
+| Control outputs known after reset, four-state | all | 15 of 15, synthesized netlist | `make check-four-state`, run 14 |
+| Scan shift through every chain | every chain | 16 of 16 chains | `scripts/scan_shift_sim.py`, run 14 routed database |
+| Floorplan and scan targets | `scripts/check_floorplan.tcl` | 8 of 8 on the routed database | run 14 |
+| Routing, DRC, LVS | clean | pass: no open net, no rule item, deck on 64 of 320 windows, LVS traced clean | run 14 sign-off |
+| Outline at 53% starting utilization of the scanned netlist | die area at most 29,700 um2 | 195.76 x 151.42 um, 29,642 um2 | run 14 |
 
-In run 13 the cell area is 11,100 um2 without fill and taps, 56.3% of the core
-with the macros, with 2,200 hold buffers, against 11,760 um2, 63.2% of a 7%
-smaller core and about 8,500 hold buffers in run 10.
+In run 14 the cell area is 11,120 um2 without fill and taps, 56.3% of the
+core with the macros, with 2,270 hold buffers from the tree stage and 124
+from global routing, against 11,760 um2, 63.2% of a 7% smaller core and
+about 8,500 hold buffers in run 10.
 
 ## Open items
 
-- Electrical: 84 pins over the 0.32 ns slew limit at the slow corner,
-  worst 0.350 ns. 66 are loads of `net8136` and 17 of `net6572`, each
-  driven by one BUFx10 that placement's repair inserted for 112 and 84
-  loads; the repair sized them by estimated wires with no slew margin and
-  no fanout limit, and the routed wires gave more. The last is the
-  `scan_out[8]` port buffer (BUFx2). The fix, a slew margin and a fanout
-  limit in the flow's repair or buffers added by the ECO stage, needs the
-  touched nets routed again and was not made in run 13. Run 10's 43 slew
-  misses, on the unbuffered `test_mode` fanout, are gone.
-- No `make signoff` from a clean checkout has been run, and release 1.0 was
-  not made, so the release record of the integration issue is open.
+- Macro clock lead: `u_rx_databuf.g_macro[2]`'s write clock pin arrives
+  10.7 ps after the mean of the 71 registers that feed it at the fast
+  corner (0.8 ps ahead at the slow one), where the plan hangs every macro
+  clock about 50 ps ahead. Sign-off's timing passes with it, the macro's
+  hold included. The clock tree hook `flow/macro_clocks.tcl` picks each
+  macro's tree net by a buffer-to-macro delay measured on the net it chose
+  before, which changes with the new net's distance, and it neither checks
+  nor bounds the lead of its last choice; its own report gave this pin
+  7.3 ps at the tree. The fix changes the tree, so it needs the flow again
+  from the clock tree stage, and it was not made after the release run.
+- Hold at the fast corner is +1.1 ps, at a data buffer macro input. The
+  block's hold can read a few picoseconds worse in the accelerator's flat
+  timing than alone, so the integration must time this block's ports and
+  macro inputs flat.
+- The clean clone of the release run had no lock folder beside it, so its
+  lock check was not applicable; `signoff lock` in the working checkout
+  passed on the same limits file.
 - The ECO stage's swaps are chosen in the resizer's incremental global
   route, which destroys the routed wires of every net on a swapped cell,
   and are then applied to a fresh copy of the routed database
@@ -109,7 +121,7 @@ smaller core and about 8,500 hold buffers in run 10.
   records put down to the capped route, had this cause: all 16 connect to
   one of its 7 swapped cells. An ECO that adds cells routes again the
   touched nets, which costs a router pass over the block (about 50 minutes
-  here), and has not been run on `lnk_top`.
+  in run 13b), and has not been run on `lnk_top`; run 14 needed no ECO.
 - The flow's own setup figure reads about -3.1 ns on paths to the ring
   outputs, from its bound on the free `test_mode` and the reset ports
   behind its bypass. Sign-off and the ECO stage hold `test_mode` low and
@@ -134,13 +146,13 @@ smaller core and about 8,500 hold buffers in run 10.
 
 The test command is `make ci`, which `.ci/run` calls after installing its
 packages. It runs the flow through global placement, `signoff run --early`
-on the placed database and the floorplan check `scripts/check_floorplan.tcl`,
-with `signoff run signoff/lnk_top.toml --only
-lock,design,bench,coverage,mutants` beside them on 6 threads in a folder of
-its own. On a clean clone of commit `61f64d0` with an empty home folder,
-`.ci/run` ended with 4 passed and 0 failed in 24 min 40 s, of which the
-flow through global placement took most; a sign-off run on 8 threads
-shared the machine for its last 12 minutes. The aim is 20 minutes.
+on the placed database, the floorplan check `scripts/check_floorplan.tcl`
+and the case `tests/cases/icg_scan_enable_held.sh`, with `signoff run
+signoff/lnk_top.toml --only lock,design,bench,coverage,mutants` beside them
+on 6 threads in a folder of its own. On a clean clone of commit `f9ba0b3`
+with an empty home folder, `.ci/run` ended with 5 passed and 0 failed in
+15 min 51 s, beside the release run's clock tree and global route, which
+kept one to five cores busy. The aim is 20 minutes.
 
 | Command | What it does |
 | --- | --- |
@@ -151,6 +163,8 @@ shared the machine for its last 12 minutes. The aim is 20 minutes.
 | `make place` | synthesis, floorplan, scan swap, placement and scan stitch |
 | `make gds` | the flow to the routed, filled database and the GDS, with the ECO stage |
 | `make views` | the hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC |
+| `make check-views` | each view read back in OpenROAD or OpenSTA, a session each |
+| `make check-views-fault` | the read-back on a SPEF without one net, expected to fail, and the shift sessions' clock gate case |
 | `make checks` | the own checks: four-state, latency, Vt mix, clock trees, Gray buses, PHY receive |
 | `make power-sources` | the bump feed points for sign-off's drop analysis, from the floorplan |
 | `make check-faults` | every own check on a bad input, each expected to fail |
