@@ -96,32 +96,98 @@ foreach entry $::macro_clock_gates {
   [$buffer findITerm Y] connect $net
   [$gate findITerm CLK] connect $net
   lassign [::macro_feed_arrival [$block findInst $macro] $clock_pin] feed registers
-  dict set gates $gate_name [list $buffer $macro $clock_pin $feed $registers $gate_delay]
+  dict set gates $gate_name [list $buffer $macro $clock_pin $feed $registers $gate_delay "" ""]
 }
 
-# The first pick assumes a typical delay from the buffer input to the macro
-# pin, the second uses the delay seen after the first
-for {set pass 0} {$pass < 2} {incr pass} {
+# Hooks are sourced inside a procedure, so the procedures below take the
+# database units from a global
+set ::macro_dbu $dbu
+
+# Manhattan distance in um from a tree net's driver to a gate
+proc ::macro_gate_distance {entry gate} {
+  lassign $entry net arrival x y
+  lassign [$gate getLocation] gx gy
+  return [expr {abs($x - $gx / double($::macro_dbu)) + abs($y - $gy / double($::macro_dbu))}]
+}
+
+proc ::macro_hang {buffer entry} {
+  set dbu $::macro_dbu
+  lassign $entry net arrival x y
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+}
+
+# The delay from the buffer input to the macro pin grows with the distance
+# from the tree net's driver, where the buffer stands, to the gate. Each pass
+# predicts it for every candidate net from the gate's last measured delay and
+# a slope fitted over all gates, and picks the net whose predicted lead is
+# nearest the target. The best choice of every gate over the passes is kept.
+set macro_passes 4
+set slope 0.0
+set best {}
+for {set pass 0} {$pass < $macro_passes} {incr pass} {
   dict for {gate_name entry} $gates {
-    lassign $entry buffer macro clock_pin feed registers delay
-    lassign [::macro_pick_net $tree_nets [expr {$feed - $macro_lead - $delay}]] net arrival x y
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
+    lassign $entry buffer macro clock_pin feed registers delay distance
+    set gate [$block findInst $gate_name]
+    set pick ""
+    set pick_error 0
+    foreach candidate $tree_nets {
+      set arrival [lindex $candidate 1]
+      set predicted $delay
+      if {$distance ne ""} {
+        set predicted [expr {$delay + $slope * ([::macro_gate_distance $candidate $gate] - $distance)}]
+      }
+      set error [expr {abs($feed - $arrival - $predicted - $macro_lead)}]
+      if {$pick eq "" || $error < $pick_error} {
+        set pick $candidate
+        set pick_error $error
+      }
     }
-    $input connect $net
-    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $buffer setPlacementStatus PLACED
+    ::macro_hang $buffer $pick
+    dict set gates $gate_name [list $buffer $macro $clock_pin $feed $registers $delay \
+      [::macro_gate_distance $pick $gate] $pick]
   }
   estimate_parasitics -placement
+
+  # Measured delays and leads, and the slope of delay against distance
+  set points {}
   dict for {gate_name entry} $gates {
-    lassign $entry buffer macro clock_pin feed registers delay
+    lassign $entry buffer macro clock_pin feed registers delay distance pick
     set macro_pin [::sta_pin [[$block findInst $macro] findITerm $clock_pin]]
-    set delay [expr {[get_property $macro_pin arrival_max_rise] - \
-      [get_property [::sta_pin [$buffer findITerm A]] arrival_max_rise]}]
-    dict set gates $gate_name [list $buffer $macro $clock_pin $feed $registers $delay]
+    set arrival [get_property $macro_pin arrival_max_rise]
+    set delay [expr {$arrival - [get_property [::sta_pin [$buffer findITerm A]] arrival_max_rise]}]
+    set lead [expr {$feed - $arrival}]
+    dict set gates $gate_name [list $buffer $macro $clock_pin $feed $registers $delay $distance $pick]
+    lappend points [list $distance $delay]
+    if {![dict exists $best $gate_name] ||
+        abs($lead - $macro_lead) < abs([lindex [dict get $best $gate_name] 1] - $macro_lead)} {
+      dict set best $gate_name [list $pick $lead $pass]
+    }
   }
+  set n [llength $points]
+  set sx 0.0; set sy 0.0; set sxx 0.0; set sxy 0.0
+  foreach point $points {
+    lassign $point px py
+    set sx [expr {$sx + $px}]; set sy [expr {$sy + $py}]
+    set sxx [expr {$sxx + $px * $px}]; set sxy [expr {$sxy + $px * $py}]
+  }
+  set denominator [expr {$n * $sxx - $sx * $sx}]
+  if {$denominator > 0} {
+    set slope [expr {max(0.0, ($n * $sxy - $sx * $sy) / $denominator)}]
+  }
+  utl::info FLW 926 [format "macro_clocks: pass %d, delay slope %.3f ps/um" $pass $slope]
 }
+
+# Every gate back on its best net
+dict for {gate_name entry} $gates {
+  ::macro_hang [lindex $entry 0] [lindex [dict get $best $gate_name] 0]
+}
+estimate_parasitics -placement
 
 set report_lines {}
 dict for {gate_name entry} $gates {
