@@ -37,7 +37,7 @@ GRT_HOOKS       = flow/grt_layers.tcl
 ECO_HOOKS       = flow/eco.tcl flow/eco_swaps.tcl
 FINAL_HOOKS     = flow/final_rc.tcl flow/final_report.tcl flow/macro_hold.tcl
 
-.PHONY: FORCE all synth floorplan global-place place cts grt route final gds views power-sources signoff ci-flow ci clean-flow
+.PHONY: FORCE all synth floorplan global-place place cts grt route final gds views power-sources signoff signoff-steps ci-flow ci clean-flow
 
 all: gds
 
@@ -200,6 +200,11 @@ SIGNOFF_CORES ?= $(ROUTE_CORES)
 
 signoff:
 	$(MAKE) --no-print-directory clean-flow
+	$(MAKE) --no-print-directory signoff-steps
+
+# The same steps on the build as it stands, which redo only the stages whose
+# inputs changed
+signoff-steps:
 	@failed=0; \
 	for step in "$(MAKE) --no-print-directory gds" \
 	            "$(MAKE) --no-print-directory views" \

@@ -75,6 +75,32 @@ foreach inst [$block getInsts] {
 # swapped cells lost its wire. Swaps alone are therefore applied again to a
 # fresh copy of the routed database below, where each keeps its wires.
 global_route -start_incremental
+
+# The resizer swaps and sizes the cells along a path, never the cell at its
+# end, so a clock gate whose enable misses its gating check keeps its own
+# setup time. Run 15's worst path ended so: the enable of
+# u_rx_databuf.u_skid_gate, on a 16 fF wire, missed by 20.2 ps, most of it
+# the RVT gate's 74 ps setup at that slew, which no sizing of the drivers
+# recovered. Such a gate is swapped to its SLVT flavour, whose setup is about
+# 35 ps shorter, before the repair.
+proc ::eco_gate_swaps {} {
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(ICGx[0-9p]+)_ASAP7_75t_(L|R)$} $master -> cell]} continue
+    set enable [get_pins [$inst getName]/ENA]
+    set slack [get_property $enable slack_max]
+    if {$slack >= 0} continue
+    replace_cell [$inst getName] ${cell}_ASAP7_75t_SL
+    incr swapped
+    utl::info FLW 965 "eco: clock gate [$inst getName] from $master to ${cell}_ASAP7_75t_SL,\
+      enable slack [format %.1f [sta::time_sta_ui $slack]] ps before,\
+      [format %.1f [sta::time_sta_ui [get_property $enable slack_max]]] ps after"
+  }
+  return $swapped
+}
+::eco_gate_swaps
+
 set_dont_touch [get_cells hold*]
 repair_timing -setup -sequence vt_swap -setup_margin 0 -verbose
 unset_dont_touch [get_cells hold*]
