@@ -93,9 +93,9 @@ proc ::eco_gate_swaps {} {
     if {$slack >= 0} continue
     replace_cell [$inst getName] ${cell}_ASAP7_75t_SL
     incr swapped
+    # The pin's slack property is in the SDC's units (ps)
     utl::info FLW 965 "eco: clock gate [$inst getName] from $master to ${cell}_ASAP7_75t_SL,\
-      enable slack [format %.1f [sta::time_sta_ui $slack]] ps before,\
-      [format %.1f [sta::time_sta_ui [get_property $enable slack_max]]] ps after"
+      enable slack [format %.1f $slack] ps before, [format %.1f [get_property $enable slack_max]] ps after"
   }
   return $swapped
 }
