@@ -169,6 +169,7 @@ to five cores busy. The aim is 20 minutes.
 | `make power-sources` | the bump feed points for sign-off's drop analysis, from the floorplan |
 | `make check-faults` | every own check on a bad input, each expected to fail |
 | `make signoff` | the whole flow from a clean build, the views, sign-off and the own checks |
+| `make signoff-steps` | the same steps on the build as it stands, redoing only the stages whose inputs changed |
 
 Only a `SIGNOFF PASS` from `signoff run signoff/lnk_top.toml` counts as
 signed off. The project needs the installed `signoff` command, which is its
