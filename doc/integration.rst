@@ -491,3 +491,12 @@ The following items are open on run 14, the release run:
   views.
 - The shift-mode timing of the views needs the kit's sequential Liberty
   files without the ``when`` conditions on the clock gate arcs (section 9.2).
+
+The project's current commit, after release 1.0, changes the clock tree
+stage and the ECO stage. Its build, run 15 (Run 15: Macro Clock Fix and
+Clock Gate Swap, to Sign-off, among the flow run records), puts every macro
+clock pin 25.1 ps or more ahead of its registers at both corners and one
+clock gate in SLVT, with setup slack +14.7 ps and hold slack +3.9 ps, but
+is not signed off: one net of 110 loads reads 0.343 ns of slew against
+0.32 ns. The figures of this datasheet are those of release 1.0 until a
+build of the current commit is signed off.

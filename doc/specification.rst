@@ -743,11 +743,15 @@ the build on the tree net whose arrival is about 50 ps ahead of the mean
 clock arrival of the registers that feed the macro, through a ``BUFx12`` of
 its own at that net's driver. The macro then samples its inputs before they
 change, which covers most of its hold time without buffers on every pin. The
-net is picked by the delay from the buffer to the macro pin measured on the
-net picked before, and the resulting lead is not bounded: in run 14 it
-ranged from 0.8 to 70.5 ps at the slow corner, routed and extracted, and the
-write clock of ``u_rx_databuf.g_macro[2]`` arrived 10.7 ps after its
-registers at the fast corner.
+net is picked in four passes by its predicted lead: the gate's last measured
+delay from the buffer to the macro pin, plus a slope of delay against
+distance fitted over all gates (about 0.43 ps/um), times the change in
+distance from the net's driver to the gate. Each gate keeps the net of its
+best pass. In run 15 the leads were 42.9 to 55.5 ps at the tree, and 33.0
+to 63.1 ps (slow) and 25.1 to 41.6 ps (fast) routed and extracted. Picked
+by the delay of the previous pick alone, as in run 14, they had ranged from
+0.8 to 70.5 ps at the slow corner, and one pin lagged by 10.7 ps at the
+fast one.
 
 13.7 Routing
 ------------
@@ -770,7 +774,9 @@ Timing is repaired with no setup margin and a hold margin of 10 ps, at the
 slow corner for setup and the fast one for hold, from placement on. Slew is
 repaired to 80% of the Liberty limit of 0.32 ns, because run 13, repaired
 with no margin on estimated wires, read up to 0.350 ns once routed and
-extracted; run 14 read 0.292 ns at the worst corner. The
+extracted; run 14 read 0.292 ns at the worst corner, but run 15 read up to
+0.343 ns on one net of 110 loads, set by its wire, which the margin on
+estimated wires did not cover (open). The
 margin covers the flow's estimate against extraction, since run 10's worst
 hold path stood at +9.4 ps after the tree and at +2.9 ps at sign-off. The
 port budgets count from the built tree, so the constraints are read again
@@ -789,7 +795,10 @@ the hold buffers from 5,003 to 643, for 28 mm more scan wire. The platform bars 
 otherwise use for hold, so the hook after the tree frees them for that
 repair. A setup violation that remains on the routed database is repaired by the
 ECO stage (``flow/eco.tcl``) with Vt swaps first, and hold by delay cells
-where it is short. The repair runs in the incremental global route, which
+where it is short. Since the resizer never changes the cell at a path's
+end, a clock gate whose enable misses its gating check is first swapped to
+its SLVT flavour, whose setup is about 35 ps shorter (run 15: -20.2 ps to
++14.3 ps at ``u_rx_databuf.u_skid_gate``). The repair runs in the incremental global route, which
 destroys the routed wires of every net on a swapped cell (158 nets in run
 13a), so the swaps alone are applied again with ``replace_cell`` to the
 routed database as read, in a session of their own that keeps every wire

@@ -30,6 +30,8 @@ Run   Design                       Stage         WNS (ps)  TNS (ns)  Hold (ps) O
 12a   run 11, density 0.50         detail route  -42.6     -0.084    --        0         25,820 15,862
 13    run 11 routed clean, ECO     sign-off      +15.8     0         +5.8      0         0      15,782
 14    release, clean make signoff  sign-off      +9.6      0         +1.1      0         0      15,802
+14b   run 14 placed, macro clocks  global route  --        --        --        0         --     --
+15    macro clocks, ICG swap       sign-off      +14.7     0         +3.9      0         0      15,769
 ===== ============================ ============= ========= ========= ========= ========= ====== ==========
 
 Run 06 tried the clock tree settings and the macro clock hook and was not
@@ -46,6 +48,16 @@ the router's after the two passes that the flow allows. Its area is the
 placed cell area without fill and taps (11,760 um2) and the macros. Run 10b
 is run 10's routed database taken through the ECO stage that extracts in a
 session of its own, with part of sign-off run on it.
+
+Run 14b took run 14's placed database through the clock tree stage again
+with the macro clock hook of commit ``13a3da3`` and on to the global route;
+its detailed route was cut off when its machine was shut down
+(``runs/14b_macro_clocks.rst``). Run 15 is ``make signoff`` in a clean clone
+of ``13a3da3`` to the routed database, continued at ``176c6dc`` by ``make
+signoff-steps`` from the ECO stage on (``runs/15_release.rst``). Its slack is
+sign-off's, extracted, in both modes; it failed sign-off's electrical check
+on one net, and its area is the placed cell area without fill and taps
+(11,087 um2) and the macros.
 
 Run 13 is run 11's global-routed database routed to the end on 14 threads
 (no markers after seven passes), taken through the ECO stage of commit

@@ -38,6 +38,20 @@ write clock of one receive data buffer macro arrives 10.7 ps after the
 registers that feed it (open items). Every other own check passes. Figures
 below come from run 14.
 
+The current commit is not signed off. It carries two flow changes made
+after release 1.0: the clock tree hook places each macro clock by its
+predicted lead (commit `13a3da3`), and the ECO stage swaps a clock gate
+whose enable misses setup to its SLVT flavour (commits `595f796` and
+`176c6dc`). Run 15 built them (`runs/15_release.rst`): `make signoff` in a
+clean clone of `13a3da3` to the routed database, then `make signoff-steps`
+at `176c6dc` from the ECO stage on, not one `make signoff` at one commit.
+Every own check passed, run 14's macro clock miss included (every macro
+clock pin 25.1 ps or more ahead of its registers at both corners), setup
+and hold slack rose to +14.7 and +3.9 ps, and `signoff run
+signoff/lnk_top.toml --record` gave **SIGNOFF FAIL** on electrical alone:
+the 110 loads of one net read up to 0.343 ns of slew against 0.32 ns
+(open items). `runs/signoff.csv` stays the record of run 14.
+
 | Item | State |
 | --- | --- |
 | Specification, interface, review table, protocol models | closed |
@@ -45,12 +59,12 @@ below come from run 14.
 | Testbench on RTL: 12 runs, coverage, mutants | closed, in CI |
 | Netlist against RTL (rtl, equiv, gatesim) | pass, run 14 sign-off |
 | Constraints, floorplan, pins, macros, power grid, scan | closed; outline of run 11, rebuilt in run 14 |
-| Clock trees and hold repair | register trees closed; one macro clock pin lags its feeding registers by 10.7 ps at the fast corner (open) |
+| Clock trees and hold repair | register trees closed; in release 1.0 one macro clock pin lags its feeding registers by 10.7 ps at the fast corner (open there), closed at the current commit by run 15 |
 | Detailed route | closed: 28,493 markers after the first pass, none after the seventh, 1 h 17 min on 14 threads (run 14) |
-| ECO stage | Vt swaps applied to the routed database as read, every wire kept (run 13c); run 14 met timing at the stage and kept its routed database; cell additions route again the touched nets (shown on a small block, `runs/11_eco.rst`) |
+| ECO stage | Vt swaps applied to the routed database as read, every wire kept (run 13c); run 14 met timing at the stage and kept its routed database; run 15 swapped one clock gate to SLVT, every wire kept; cell additions route again the touched nets (shown on a small block, `runs/11_eco.rst`); no slew repair on the routed database (open) |
 | Fill, GDS, hand-off views and their read-back | closed: built by run 14, all six read-back sessions pass |
 | Integration notes | `doc/integration.rst`, figures of runs 11 and 14 |
-| Full sign-off run in both modes | closed: run 14, SIGNOFF PASS |
+| Full sign-off run in both modes | closed for release 1.0: run 14, SIGNOFF PASS; current commit: run 15, SIGNOFF FAIL on electrical (open) |
 | Release 1.0 | commit `f9ba0b3`, run 14 (`runs/14_release.rst`) |
 
 ## Targets and results
@@ -96,16 +110,34 @@ about 8,500 hold buffers in run 10.
 
 ## Open items
 
-- Macro clock lead: `u_rx_databuf.g_macro[2]`'s write clock pin arrives
-  10.7 ps after the mean of the 71 registers that feed it at the fast
-  corner (0.8 ps ahead at the slow one), where the plan hangs every macro
-  clock about 50 ps ahead. Sign-off's timing passes with it, the macro's
-  hold included. The clock tree hook `flow/macro_clocks.tcl` picks each
-  macro's tree net by a buffer-to-macro delay measured on the net it chose
-  before, which changes with the new net's distance, and it neither checks
-  nor bounds the lead of its last choice; its own report gave this pin
-  7.3 ps at the tree. The fix changes the tree, so it needs the flow again
-  from the clock tree stage, and it was not made after the release run.
+- Release 1.0's macro clock lead: `u_rx_databuf.g_macro[2]`'s write clock
+  pin arrives 10.7 ps after the mean of the 71 registers that feed it at
+  the fast corner (0.8 ps ahead at the slow one), where the plan hangs
+  every macro clock about 50 ps ahead. Sign-off's timing passes with it,
+  the macro's hold included. The clock tree hook picked each macro's tree
+  net by a buffer-to-macro delay measured on the net it chose before. The
+  current commit predicts each candidate's lead from the distance and keeps
+  each gate's best pick (`runs/14b_macro_clocks.rst`); in run 15 every
+  macro clock pin leads by 33.0 to 63.1 ps (slow) and 25.1 to 41.6 ps
+  (fast).
+- Slew at the current commit: in run 15 one net, `net8603`, with 110 loads
+  in an 18 x 8 um cluster near the east replay macro on one `BUFx10`, reads
+  0.343 ns at the fast corner and 0.332 ns at the slow one against
+  0.32 ns, on 33 and 24 pins. No swap or size of its driver brings it
+  under, so the net must be split; the flow's repair, at 80% of the limit
+  on estimated wires, passed it. A split by `repair_design` in the ECO
+  stage's incremental global route stopped with RSZ-0074 and is not in
+  the repository (`runs/15_release.rst`, section 5). One attempt so far.
+- Clock gate enables driven from ports are the block's worst setup paths:
+  a gate is clocked about 170 ps before the registers it gates, and a port
+  budget counts from their mean arrival. Run 15's route left
+  `fab_rx_data_ready` to `u_rx_databuf.u_skid_gate` at -20.2 ps, which the
+  ECO stage's SLVT swap of the gate closed, and the next such path,
+  `fab_tx_hdr_valid` to `u_tx_hdrq.g_entry[14].u_gate`, meets by 14.7 ps.
+  The enable logic of the first sits about 86 um from its gate; the
+  placement is not changed for it.
+- `core_clk` skew at the slow corner is 78.2 ps in run 15 against the
+  80 ps limit (61.0 ps in run 14); its cause was not traced.
 - Hold at the fast corner is +1.1 ps, at a data buffer macro input. The
   block's hold can read a few picoseconds worse in the accelerator's flat
   timing than alone, so the integration must time this block's ports and
@@ -121,7 +153,10 @@ about 8,500 hold buffers in run 10.
   records put down to the capped route, had this cause: all 16 connect to
   one of its 7 swapped cells. An ECO that adds cells routes again the
   touched nets, which costs a router pass over the block (about 50 minutes
-  in run 13b), and has not been run on `lnk_top`; run 14 needed no ECO.
+  in run 13b). On `lnk_top` it ran once, in run 15's first ECO try: one
+  inverter resized, 8 nets routed again, and the router's first pass over
+  the block took 19 min 26 s and left 1,924 markers before the stage was
+  stopped; that try is not carried to the end.
 - The flow's own setup figure reads about -3.1 ns on paths to the ring
   outputs, from its bound on the free `test_mode` and the reset ports
   behind its bypass. Sign-off and the ECO stage hold `test_mode` low and
