@@ -229,9 +229,30 @@ stage's incremental global route. It stopped before changing anything:
                     and net 'net6513' at grid (22515, 34485): found route to 1
                     pins, expected 18
 
-That change is not in the repository. The miss stays open (README, open
-items); it is not listed in ``signoff/pending``, since it has had one
-attempt at its cause.
+A second trial, in the same copy, split each net with a pin over the limit
+by hand: the half of its loads farthest from the driver moved to a new
+``BUFx10_ASAP7_75t_L`` at their centre (``insert_buffer -load_pins``),
+inside the same incremental global route. The split itself worked, and the
+stage sent the touched nets to the router:
+
+.. code-block:: text
+
+   [INFO FLW-0966] eco: net8603 split, 55 of 110 loads on eco_slew_0 at (171.1, 26.5) um
+   [INFO FLW-0967] eco: 1 nets split for slew, 0 pins over their slew limit now
+   [INFO FLW-0955] eco: eco_slew_011240 was new, now BUFx10 {171126 26460}
+   [INFO FLW-0952] eco: 6 nets routed again
+
+The router did not converge: its first pass over the block took 13 min
+55 s and left 1,964 markers, its second 12 min 29 s and left 1,894, all of
+them metal spacing, 987 on M1 and 907 on M2, where the block's own route
+had ended with none and has no M1 wire. The trial was stopped there. The
+first ECO try's first pass (section 4.1) had left the same 987 M1 and 908
+M2 spacing markers among its 1,924, so the stage's route of a few nets
+meets about 1,900 spacing markers that the block's own route never had;
+their cause was not traced in this run, and the split is not in the
+repository. The miss
+stays open (README, open items) after these two attempts, and it is not
+listed in ``signoff/pending``.
 
 The worst paths, from sign-off's timing reports (``runs/15_worst_paths.txt``):
 

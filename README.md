@@ -49,7 +49,7 @@ Every own check passed, run 14's macro clock miss included (every macro
 clock pin 25.1 ps or more ahead of its registers at both corners), setup
 and hold slack rose to +14.7 and +3.9 ps, and `signoff run
 signoff/lnk_top.toml --record` gave **SIGNOFF FAIL** on electrical alone:
-the 110 loads of one net read up to 0.343 ns of slew against 0.32 ns
+33 of the 110 loads of one net read up to 0.343 ns of slew against 0.32 ns
 (open items). `runs/signoff.csv` stays the record of run 14.
 
 | Item | State |
@@ -125,9 +125,13 @@ about 8,500 hold buffers in run 10.
   0.343 ns at the fast corner and 0.332 ns at the slow one against
   0.32 ns, on 33 and 24 pins. No swap or size of its driver brings it
   under, so the net must be split; the flow's repair, at 80% of the limit
-  on estimated wires, passed it. A split by `repair_design` in the ECO
-  stage's incremental global route stopped with RSZ-0074 and is not in
-  the repository (`runs/15_release.rst`, section 5). One attempt so far.
+  on estimated wires, passed it. Two splits in the ECO stage were tried
+  and are not in the repository (`runs/15_release.rst`, section 5):
+  `repair_design` in the stage's incremental global route stopped with
+  RSZ-0074, and a split by `insert_buffer` took the pins under the limit
+  but its route of the touched nets left about 1,900 metal spacing
+  markers on M1 and M2 in two passes, as the stage's route of one resized
+  cell had, and was stopped.
 - Clock gate enables driven from ports are the block's worst setup paths:
   a gate is clocked about 170 ps before the registers it gates, and a port
   budget counts from their mean arrival. Run 15's route left
