@@ -188,10 +188,11 @@ packages. It runs the flow through global placement, `signoff run --early`
 on the placed database, the floorplan check `scripts/check_floorplan.tcl`
 and the case `tests/cases/icg_scan_enable_held.sh`, with `signoff run
 signoff/lnk_top.toml --only lock,design,bench,coverage,mutants` beside them
-on 6 threads in a folder of its own. On a clean clone of commit `640191b`
+on 6 threads in a folder of its own. On a clean clone of commit `9c1cde4`
 with an empty home folder, `.ci/run` ended with 5 passed and 0 failed in
-14 min 17 s (857 s), beside the end of run 15's own checks and a scratch
-ECO session. The aim is 20 minutes.
+11 min 6 s (666 s), on an otherwise idle machine; on `640191b`, beside the
+end of run 15's own checks and a scratch ECO session, it took 14 min 17 s.
+The commits after `9c1cde4` change only this README. The aim is 20 minutes.
 
 | Command | What it does |
 | --- | --- |
