@@ -30,10 +30,10 @@ RESULTS = $(WORK)/results/asap7/lnk_top/base
 SOURCES = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(wildcard rtl/*.sv))
 
 FLOORPLAN_HOOKS = flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_HOOKS     = flow/pins.tcl flow/scan_stitch.tcl
+PLACE_HOOKS     = flow/pins.tcl flow/scan_stitch.tcl flow/fanout.tcl
 CTS_HOOKS       = flow/pre_cts.tcl flow/macro_clocks.tcl flow/post_cts.tcl flow/scan_stitch.tcl \
                   flow/clock_leaves.tcl
-GRT_HOOKS       = flow/grt_layers.tcl
+GRT_HOOKS       = flow/grt_layers.tcl flow/fanout.tcl
 ECO_HOOKS       = flow/eco.tcl flow/eco_swaps.tcl
 FINAL_HOOKS     = flow/final_rc.tcl flow/final_report.tcl flow/macro_hold.tcl
 

@@ -108,6 +108,14 @@ export HOLD_SLACK_MARGIN      = 10
 # and one scan output buffer.
 export SLEW_MARGIN            = 20
 
+# The margin alone does not reach nets of about 100 loads, whose extracted
+# slew run 15 read at twice the estimate (net8603, 110 loads, 0.343 ns at the
+# fast corner against the limit of 0.32). The resizer bounds the loads per
+# net at placement and again at global route (flow/fanout.tcl); 147 nets of
+# run 15 had more than 64.
+export LNK_MAX_FANOUT         = 64
+export PRE_RESIZE_TCL         = $(LNK_FLOW_DIR)/fanout.tcl
+
 # ============================================================================
 # Routing and reports
 # ============================================================================

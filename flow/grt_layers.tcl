@@ -11,3 +11,7 @@
 set_global_routing_layer_adjustment M2-M7 0.25
 
 utl::info FLW 930 "grt_layers: capacity reduced by 0.25 on M2 to M7"
+
+# The repair after global routing keeps the load bound of the placement
+# repair, since the SDC read here is the one written by the clock tree stage
+source $::env(LNK_FLOW_DIR)/fanout.tcl
