@@ -14,14 +14,14 @@ receive queues, and leave as headers and carriers on the north edge. Fabric
 traffic takes the opposite path through the transmit queues, packing, the
 replay buffer and the transmit gearbox back to the south edge.
 
-The block is signed off in release 1.0: run 14, one ``make signoff`` from a
+The block is signed off in release 1.1: run 16, one ``make signoff`` from a
 clean clone of the repository, gave SIGNOFF PASS with extracted parasitics
-in both modes at both corners. One of the project's own checks misses, the
-clock lead of one data buffer macro at the fast corner (section 10). The
-outline, pin, supply strap, bump, macro and scan figures below were first
-measured on run 11's databases; run 14 rebuilt them from the same files and
-gave the same outline, keep-out and pin counts. Figures marked run 14 come
-from its routed database with sign-off's extracted parasitics. Each figure
+in both modes at both corners, every one of the project's own checks
+passed, and sign-off's release bars passed on the same build. The outline,
+pin, supply strap, bump, macro and scan figures below were first measured
+on run 11's databases; run 16 rebuilt them from the same files and gave the
+same outline, keep-out and pin counts. Figures marked run 16 come from its
+routed database with sign-off's extracted parasitics. Each figure
 is marked with its run. The function, ports and registers are those of the
 Kamchatka-LNK Interface and the Kamchatka-LNK Link Layer Specification.
 
@@ -79,8 +79,8 @@ West   M4     70     Register ring, with ``ring_clk``           y 12.06 to 32.17
 Each lane's receive group holds ``phy_rx_dataN[15:0]``, ``phy_rx_ctlN``,
 ``rx_clkN``, ``rx_rst_nN`` and ``phy_rx_dataN[31:16]`` in that order, so the
 lane clock sits in the middle of its data. The east edge has no pins. The
-drawing of the placed floorplan of run 14, with the units shaded and the pin
-groups marked, is ``runs/14_floorplan.png``.
+drawing of the placed floorplan of run 16, with the units shaded and the pin
+groups marked, is ``runs/16_floorplan.png``.
 
 2.3 PHY keep-out
 ----------------
@@ -126,21 +126,21 @@ of each net, with 48 feed points on VDD and 54 on VSS. The VDD bump centred at
 between y = 26 and 28 um.
 
 The block's share of the static drop limit is 3% of the supply on each net,
-from the feed points down to the cells. The drop of run 14, on run 11's
+from the feed points down to the cells. The drop of run 16, on run 11's
 outline and feed points, at the workload's activity is listed below, with
-run 13's for comparison.
+run 14's for comparison.
 
 =============================== ================ ================= =================
-Figure                          Limit            Run 13            Run 14
+Figure                          Limit            Run 14            Run 16
 =============================== ================ ================= =================
 Static drop, VDD                3%               2.61% (18.3 mV)   2.61% (18.3 mV)
 Static drop, VSS                3%               2.49% (17.4 mV)   2.49% (17.4 mV)
-Power, workload, typical        none             114.1 mW          114.1 mW
+Power, workload, typical        none             114.1 mW          114.3 mW
 =============================== ================ ================= =================
 
-The worst drop of run 14 lies at the data buffer macros under the north
+The worst drop of run 16 lies at the data buffer macros under the north
 edge, ``u_rx_databuf.g_macro[3]`` on VDD and ``u_tx_databuf.g_macro[1]`` on
-VSS. Run 14's power includes 72.5 mW for the ten macros.
+VSS. Run 16's power includes 72.5 mW for the ten macros.
 
 The macro share of the power, and with it part of the drop, rests on the
 macros' typical-only models (section 6).
@@ -152,24 +152,25 @@ macros' typical-only models (section 6).
 ----------
 
 The block has ten clock inputs, all asynchronous to one another. Their
-sources and the tree figures of run 14 at the register clock pins, from the
+sources and the tree figures of run 16 at the register clock pins, from the
 routed database with extracted parasitics, are listed below. The mean arrival
 is sign-off's mean clock latency of the registers of that clock, from which
-the port budgets of section 5 count. The latest arrival and the skew are
-those of ``make check-clocks`` (``runs/14_clocks.txt``).
+the port budgets of section 5 count, as the hand-off SDC's header gives it.
+The latest arrival and the skew are those of ``make check-clocks``
+(``runs/16_clocks.txt``).
 
 ============= ===================== ========== ========== ================ ================ ==============
 Clock         Source                Period     Pin        Mean arrival,    Latest arrival,  Skew, slow
-                                                          slow / fast      slow             (run 14)
-                                                          (run 14)         (run 14)
+                                                          slow / fast      slow             (run 16)
+                                                          (run 16)         (run 16)
 ============= ===================== ========== ========== ================ ================ ==============
-``core_clk``  chip PLL              1,000 ps   north,     270.9 / 166.5 ps 322.7 ps         61.0 ps
+``core_clk``  chip PLL              1,000 ps   north,     269.8 / 166.1 ps 331.5 ps         71.2 ps
                                                centre
-``rx_clkN``   PHY clock recovery,   999.7 ps   south, in  165.3 to 185.1 / 205.5 ps or less 23.6 ps or less
-              lane N                           lane N's   99.4 to 108.8 ps
+``rx_clkN``   PHY clock recovery,   999.7 ps   south, in  165.1 to 185.3 / 206.4 ps or less 24.4 ps or less
+              lane N                           lane N's   98.8 to 108.9 ps
                                                receive
                                                group
-``ring_clk``  chip, register ring   10,000 ps  west, in   129.8 / 79.3 ps  146.3 ps         12.0 ps
+``ring_clk``  chip, register ring   10,000 ps  west, in   129.8 / 79.1 ps  147.3 ps         13.9 ps
                                                the ring
                                                group
 ============= ===================== ========== ========== ================ ================ ==============
@@ -227,20 +228,20 @@ last column. The budgets of the functional mode are listed below.
 
 ===================================== ============ =================== ============== =======================
 Ports                                 Clock        Budget, min / max   Counted from   At the clock pin, slow;
-                                                                                      fast (run 14)
+                                                                                      fast (run 16)
 ===================================== ============ =================== ============== =======================
 ``phy_rx_dataN``, ``phy_rx_ctlN``     ``rx_clkN``  input 40 / 400 ps   lane clock pin 40 / 400 ps;
                                                                                       40 / 400 ps
-``phy_tx_dataN``, ``phy_tx_ctlN``     ``core_clk`` output 0 / 400 ps   mean arrival   -291.8 / 149.9 ps;
-                                                                                      -178.0 / 245.0 ps
-``fab_*`` inputs                      ``core_clk`` input 0 / 500 ps    mean arrival   250.1 / 791.8 ps;
-                                                                                      155.0 / 678.0 ps
-``fab_*`` outputs                     ``core_clk`` output 0 / 500 ps   mean arrival   -291.8 / 249.9 ps;
-                                                                                      -178.0 / 345.0 ps
+``phy_tx_dataN``, ``phy_tx_ctlN``     ``core_clk`` output 0 / 400 ps   mean arrival   -288.3 / 148.7 ps;
+                                                                                      -177.0 / 244.8 ps
+``fab_*`` inputs                      ``core_clk`` input 0 / 500 ps    mean arrival   251.3 / 788.3 ps;
+                                                                                      155.2 / 677.0 ps
+``fab_*`` outputs                     ``core_clk`` output 0 / 500 ps   mean arrival   -288.3 / 248.7 ps;
+                                                                                      -177.0 / 344.8 ps
 ``ring_in_*``, ``ring_out_*`` inputs  ``ring_clk`` input 0 / 4,000 ps  mean arrival   118.9 / 4,140.7 ps;
-                                                                                      74.0 / 4,084.7 ps
+                                                                                      73.8 / 4,084.5 ps
 ``ring_in_*``, ``ring_out_*`` outputs ``ring_clk`` output 0 / 4,000 ps mean arrival   -140.7 / 3,881.1 ps;
-                                                                                      -84.7 / 3,926.0 ps
+                                                                                      -84.5 / 3,926.2 ps
 ``scan_in``, ``scan_out``             clock at the input and output    mean arrival   by clock, in the SDC
                                       chain end    0 / 500 ps
 Reset inputs                          none         path to the first   asynchronous   --
@@ -266,14 +267,14 @@ may change 40 ps after the rising edge of ``rx_clkN`` at the pin and is
 stable 400 ps after it. The block meets setup and hold against that pin
 edge, so the delay of each lane clock tree is covered inside the block. The
 check (``make check-phy-rx``) times each lane from its clock pin on the
-routed database with extracted parasitics. Its run 14 results are listed
+routed database with extracted parasitics. Its run 16 results are listed
 below.
 
 =============================== ================ ================
 Check                           Slow             Fast
 =============================== ================ ================
-Worst setup slack, all lanes    +330.1 ps        +486.0 ps
-Worst hold slack, all lanes     +36.4 ps         +14.4 ps
+Worst setup slack, all lanes    +333.6 ps        +487.9 ps
+Worst hold slack, all lanes     +35.8 ps         +14.1 ps
 =============================== ================ ================
 
 Sign-off counts the same window from the mean register arrival of each lane
@@ -322,17 +323,15 @@ corners. The figures that rest on it are therefore estimates:
 
 - timing through the macros, which carry a 10% derate early and late at
   both corners in place of corner views,
-- the macro power of 72.5 mW of 114.1 mW (run 14, workload, typical) and
+- the macro power of 72.5 mW of 114.3 mW (run 16, workload, typical) and
   its share of the static drop,
-- the early clock at each macro clock pin, 0.8 to 70.5 ps ahead of the
-  registers that feed the macro at the slow corner on run 14's routed
-  database with extracted parasitics, and -10.7 to 55.7 ps at the fast one,
-  where the write clock of ``u_rx_databuf.g_macro[2]`` arrives after its
-  registers (section 10),
-- the hold buffers on the macro inputs where that lead is short, 625 on the
-  1,430 inputs, at most 3 on one pin (run 14), and the worst hold path of
-  the block, +1.1 ps at the fast corner into ``wdata_in[28]`` of
-  ``u_tx_databuf.g_macro[0]``.
+- the early clock at each macro clock pin, 36.4 to 55.9 ps ahead of the
+  registers that feed the macro at the slow corner on run 16's routed
+  database with extracted parasitics, and 24.3 to 44.1 ps at the fast one,
+- the hold buffers on the macro inputs where that lead is short, 207 on the
+  1,430 inputs, at most 1 on one pin (run 16). The worst hold path of the
+  block, +4.4 ps at the fast corner, ends at a scan input in ``u_rx_hdrq``,
+  not at a macro.
 
 7 Scan
 ======
@@ -446,8 +445,8 @@ only on the LEF views, because the macros' Liberty views have no supply pins.
 --------------
 
 ``make views`` builds the views from the routed database after ``make gds``,
-in about 8 minutes, and ``make check-views`` reads them back in about 3
-(run 14). The read-back loads the LEF and both Liberty views in OpenROAD,
+in about 7 minutes, and ``make check-views`` reads them back in about 2
+(run 16). The read-back loads the LEF and both Liberty views in OpenROAD,
 links the netlist with supply pins on the LEF views, and times the netlist
 with each SPEF and SDC in OpenSTA at each mode and corner. It fails on any error or warning, on
 a loaded net without parasitics and on an incomplete ``check_setup``.
@@ -468,35 +467,28 @@ shows one gate and one register, unclocked on the kit's file and clocked on
 the copy. To build the views of a copied flow tree without running the flow
 again, the GDS is named as old, for example ``make views WORK=/path/lnk_top
 -o /path/lnk_top/results/asap7/lnk_top/base/6_final.gds``. The results on
-run 14 are recorded in Run 14: Release Run, make signoff from a Clean Clone,
-among the flow run records.
+run 16 are recorded in Run 16: Load Bound on High-Fanout Nets, Clean make
+signoff, among the flow run records.
 
 10 Open items
 =============
 
-The following items are open on run 14, the release run:
+The following items are open on run 16, the release run of release 1.1:
 
-- The write clock pin of ``u_rx_databuf.g_macro[2]`` arrives 10.7 ps after
-  the mean of the registers that feed it at the fast corner, and 0.8 ps
-  ahead at the slow corner, where the plan hangs each macro clock about
-  50 ps ahead. Sign-off's hold check at that macro's inputs passes. The
-  clock tree stage picks the macro's tree net by a delay measured on its
-  previous choice and does not bound the resulting lead; the fix changes
-  the tree and is not in release 1.0.
-- Hold slack at the fast corner is +1.1 ps, at a data buffer macro input.
-  Flat timing at the accelerator can read a few picoseconds worse than the
-  block alone, so this block's port and macro input hold should be timed
-  flat.
+- Hold slack at the fast corner is +4.4 ps, at a scan input in
+  ``u_rx_hdrq``. Flat timing at the accelerator can read a few picoseconds
+  worse than the block alone, so this block's port and macro input hold
+  should be timed flat.
+- ``core_clk`` reaches its latest register 331.5 ps after the pin at the
+  slow corner, against the block's own limit of 350 ps, with 71.2 ps of
+  skew against 80 ps, and the clock slew at the register pins is 58.11 ps
+  against 60 ps. A later build may move these figures.
 - The macro figures of section 6 are estimates until the macros have corner
   views.
 - The shift-mode timing of the views needs the kit's sequential Liberty
   files without the ``when`` conditions on the clock gate arcs (section 9.2).
 
-The project's current commit, after release 1.0, changes the clock tree
-stage and the ECO stage. Its build, run 15 (Run 15: Macro Clock Fix and
-Clock Gate Swap, to Sign-off, among the flow run records), puts every macro
-clock pin 25.1 ps or more ahead of its registers at both corners and one
-clock gate in SLVT, with setup slack +14.7 ps and hold slack +3.9 ps, but
-is not signed off: one net of 110 loads reads 0.343 ns of slew against
-0.32 ns. The figures of this datasheet are those of release 1.0 until a
-build of the current commit is signed off.
+Release 1.0, the design of run 14, differs from release 1.1 by its clock
+tree stage, which left the write clock pin of ``u_rx_databuf.g_macro[2]``
+10.7 ps after its registers at the fast corner, by its ECO stage and by the
+resizer's bound on loads per net; its port budgets and pins are the same.

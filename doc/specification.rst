@@ -748,7 +748,8 @@ delay from the buffer to the macro pin, plus a slope of delay against
 distance fitted over all gates (about 0.43 ps/um), times the change in
 distance from the net's driver to the gate. Each gate keeps the net of its
 best pass. In run 15 the leads were 42.9 to 55.5 ps at the tree, and 33.0
-to 63.1 ps (slow) and 25.1 to 41.6 ps (fast) routed and extracted. Picked
+to 63.1 ps (slow) and 25.1 to 41.6 ps (fast) routed and extracted; in run
+16, 36.4 to 55.9 ps (slow) and 24.3 to 44.1 ps (fast). Picked
 by the delay of the previous pick alone, as in run 14, they had ranged from
 0.8 to 70.5 ps at the slow corner, and one pin lagged by 10.7 ps at the
 fast one.
@@ -760,9 +761,9 @@ Signals are routed on M2 to M7 and the clock on M4 to M7. Global routing
 reserves a quarter of every layer. A reservation of half of M2, 40% of M3
 and a tenth of M5 to M7 moved long connections up, but it raised the
 detailed router's work in its first pass from 5.7 to 9.8 processor hours.
-The detailed router runs to convergence on 14 threads. In run 14, the
-release run, its first pass left 28,493 markers and its seventh none, in
-1 h 17 min. Run 10's markers
+The detailed router runs to convergence on 14 threads. In run 16, the
+release run of release 1.1, its first pass left 28,063 markers and its
+seventh none, in 1 h 1 min. Run 10's markers
 followed the M2 and M3 load and the pin density, and a fifth of them lay on
 the M3 and M4 pads of the grid's via stacks under the M5 straps, so those
 pads are placed on the routing tracks.
@@ -775,8 +776,14 @@ slow corner for setup and the fast one for hold, from placement on. Slew is
 repaired to 80% of the Liberty limit of 0.32 ns, because run 13, repaired
 with no margin on estimated wires, read up to 0.350 ns once routed and
 extracted; run 14 read 0.292 ns at the worst corner, but run 15 read up to
-0.343 ns on one net of 110 loads, set by its wire, which the margin on
-estimated wires did not cover (open). The
+0.343 ns on one net of 110 loads. The flow's wire model reads less
+resistance than the extraction: on that net it gave 0.163 ns of slew at the
+slow corner where the extraction gave 0.332 ns, for nearly the same wire
+capacitance, and the part that it misses grows with the loads on one
+driver. The resizer therefore also bounds every net to 64 loads, at the
+placement's repair and again at the global route's (``flow/fanout.tcl``),
+in the flow's sessions only; the project's SDC sets no fanout limit. Run
+16, with the bound, read 0.268 ns at the worst corner. The hold
 margin covers the flow's estimate against extraction, since run 10's worst
 hold path stood at +9.4 ps after the tree and at +2.9 ps at sign-off. The
 port budgets count from the built tree, so the constraints are read again

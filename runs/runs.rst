@@ -32,6 +32,7 @@ Run   Design                       Stage         WNS (ps)  TNS (ns)  Hold (ps) O
 14    release, clean make signoff  sign-off      +9.6      0         +1.1      0         0      15,802
 14b   run 14 placed, macro clocks  global route  --        --        --        0         --     --
 15    macro clocks, ICG swap       sign-off      +14.7     0         +3.9      0         0      15,769
+16    release 1.1, load bound      sign-off      +9.1      0         +4.4      0         0      15,867
 ===== ============================ ============= ========= ========= ========= ========= ====== ==========
 
 Run 06 tried the clock tree settings and the macro clock hook and was not
@@ -58,6 +59,15 @@ signoff-steps`` from the ECO stage on (``runs/15_release.rst``). Its slack is
 sign-off's, extracted, in both modes; it failed sign-off's electrical check
 on one net, and its area is the placed cell area without fill and taps
 (11,087 um2) and the macros.
+
+Run 16 is the release run of release 1.1: one ``make signoff`` on a clean
+clone of commit ``42f3048``, whose resizer bounds every net to 64 loads,
+from synthesis to the GDS, the views and their read-back, sign-off and the
+own checks, followed by ``signoff run signoff/lnk_top.toml --release``
+(``runs/16_release.rst``). Its slack is sign-off's, extracted, in both
+modes, its DRC count the router's after its seventh and last pass, and its
+area the placed cell area without fill and taps (11,185 um2) and the
+macros.
 
 Run 13 is run 11's global-routed database routed to the end on 14 threads
 (no markers after seven passes), taken through the ECO stage of commit
