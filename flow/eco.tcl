@@ -167,11 +167,32 @@ proc ::eco_route {touched} {
   set wires_before [::eco_wires]
   set markers_before [::eco_markers]
 
+  # The router reads the clock tree's non-default rules (double spacing)
+  # differently on wires that it reads from the database than on wires that
+  # it routes itself: on run 15's routed database, which its own route had
+  # left with no marker, a pass around one resized inverter found 1,898
+  # spacing markers on M1 and M2, every one on a clock net with such a rule,
+  # and 3 with the rules taken off. The rules are taken off for the route,
+  # which leaves the routed clock wires as they are, and put back after it.
+  set rules {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend rules $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  utl::info FLW 967 "eco: non-default rules taken off [expr {[llength $rules] / 2}] nets for the route"
+
   # On a database with wires, the router's first pass routes only the nets
   # without any. A neighbour whose pin access point changes is routed again
   # as well. The pass still costs as much time and memory as a full one.
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+  foreach {net rule} $rules {
+    $net setNonDefaultRule $rule
+  }
 
   set rerouted 0
   set untouched 0

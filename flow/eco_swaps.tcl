@@ -26,7 +26,11 @@ set swapped 0
 set stream [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt]
 foreach line [split [string trim [read $stream]] "\n"] {
   if {$line eq ""} continue
-  lassign $line name master
+  # An instance name keeps its escaped brackets (g_entry\[0\]), which a
+  # Tcl list read of the line would take away
+  set cut [string last " " $line]
+  set name [string range $line 0 [expr {$cut - 1}]]
+  set master [string range $line [expr {$cut + 1}] end]
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     utl::error FLW 961 "eco_swaps: no instance $name"
