@@ -811,7 +811,11 @@ destroys the routed wires of every net on a swapped cell (158 nets in run
 routed database as read, in a session of their own that keeps every wire
 and fails if any net is left without one. New and resized cells are legalized
 with every other cell locked, their nets lose their wires and are routed
-again. The parasitics for the repair are extracted in a session of their
+again. For that route the clock trees' non-default rules are taken off and
+put back after it, because the router judged the clock wires read from the
+database by the rules' doubled spacing as 1,898 markers on M1 and M2 that
+its own route had not left (run 16b: 378 added hold buffers then routed
+with no marker in four passes). The parasitics for the repair are extracted in a session of their
 own, because extraction rewrites every wire of the database it runs in and
 drops the router's patches, after which the router finds faults at nearly
 every wire end (over a million in run 10's first ECO).

@@ -33,6 +33,7 @@ Run   Design                       Stage         WNS (ps)  TNS (ns)  Hold (ps) O
 14b   run 14 placed, macro clocks  global route  --        --        --        0         --     --
 15    macro clocks, ICG swap       sign-off      +14.7     0         +3.9      0         0      15,769
 16    release 1.1, load bound      sign-off      +9.1      0         +4.4      0         0      15,867
+16b   run 16 routed, ECO cases     ECO stage     +2.9      --        +1.1      --        0      --
 ===== ============================ ============= ========= ========= ========= ========= ====== ==========
 
 Run 06 tried the clock tree settings and the macro clock hook and was not
@@ -68,6 +69,14 @@ own checks, followed by ``signoff run signoff/lnk_top.toml --release``
 modes, its DRC count the router's after its seventh and last pass, and its
 area the placed cell area without fill and taps (11,185 um2) and the
 macros.
+
+Run 16b is a set of ECO stage sessions on copies of routed databases
+(``runs/16b_eco_route.rst``): the cause of run 15's ECO route markers, on
+run 15's database, and two cases of the stage of commit ``471eb85`` on run
+16's, each with one line of the copied SDC changed. Its row is the case with
+added cells, whose hold uncertainty was raised from 8 to 20 ps: slack from
+the stage's own extraction under that uncertainty, and the router's markers
+after its last pass.
 
 Run 13 is run 11's global-routed database routed to the end on 14 threads
 (no markers after seven passes), taken through the ECO stage of commit

@@ -33,8 +33,17 @@ own check passed: `make signoff` ended with 0 of its 7 steps failed, in
 2 h 16 min 39 s. `signoff run signoff/lnk_top.toml --release` on the same
 build then gave **SIGNOFF PASS** under the release bars, with 28 checks
 passed, the record check among them, matching all 16 figures of
-`runs/signoff.csv`. Figures below come from run 16. The commits after
-`42f3048` change only records and documents.
+`runs/signoff.csv`. Figures below come from run 16.
+
+The current commit adds, after release 1.1, two ECO stage fixes that run 16
+did not reach, since its ECO stage changed nothing (commit `471eb85`,
+`runs/16b_eco_route.rst`): the stage's route takes the clock trees'
+non-default rules off for its route and puts them back, and its swap
+session reads escaped instance names whole. They were shown on copies of
+run 16's routed database, 378 added hold buffers routed with no marker
+left in four passes and 27 Vt swaps applied with every wire kept, but
+no `make signoff` has run at the current commit. Every other commit after
+`42f3048` changes only records and documents.
 
 Release 1.1 differs from release 1.0 (commit `f9ba0b3`, run 14,
 `runs/14_release.rst`) by three flow changes: the clock tree hook places
@@ -55,7 +64,7 @@ ECO stage swaps a clock gate whose enable misses setup to its SLVT flavour
 | Clock trees and hold repair | closed: every macro clock pin 24.3 ps or more ahead of its feeding registers at both corners (run 16) |
 | Data slew | closed: the resizer bounds every net to 64 loads; worst 0.268 ns against 0.32 ns (run 16) |
 | Detailed route | closed: 28,063 markers after the first pass, none after the seventh, 1 h 1 min on 14 threads (run 16) |
-| ECO stage | Vt swaps applied to the routed database as read, every wire kept (run 13c); run 15 swapped one clock gate to SLVT, every wire kept; run 16 met timing at the stage and kept its routed database; a cell addition or resize routes the touched nets again, which on `lnk_top` left about 1,900 spacing markers (open) |
+| ECO stage | Vt swaps applied to the routed database as read, every wire kept (runs 13c, 15, 16b); run 16 met timing at the stage and kept its routed database; added cells route their nets again with no marker left: 378 hold buffers on a copy of run 16's database, 0 markers after four passes in 12 min (run 16b, current commit, not in release 1.1) |
 | Fill, GDS, hand-off views and their read-back | closed: built by run 16, all six read-back sessions pass |
 | Integration notes | `doc/integration.rst`, figures of runs 11 and 16 |
 | Full sign-off run in both modes | closed: run 16, SIGNOFF PASS, and `--release` PASS |
@@ -98,21 +107,22 @@ checks ran on its routed database with sign-off's extracted parasitics.
 | Outline at 53% starting utilization of the scanned netlist | die area at most 29,700 um2 | 195.76 x 151.42 um, 29,642 um2 | run 16 |
 
 In run 16 the cell area is 11,185 um2 without fill and taps; with the
-macros' 4,682 um2 it fills 56.2% of the 28,240 um2 core, with 1,975 hold buffers from the tree stage and 83
-from global routing, against 11,760 um2, 63.2% of a 7% smaller core and
+macros' 4,682 um2 it fills 56.2% of the 28,240 um2 core, with 1,975 hold
+buffers from the tree stage and 83 from global routing, against 11,760 um2, 63.2% of a 7% smaller core and
 about 8,500 hold buffers in run 10.
 
 ## Open items
 
-- The ECO stage's route of touched nets: a cell that the stage adds or
-  resizes sends its nets back to the router, which costs a router pass over
-  the block. On `lnk_top` that route ran twice, both in run 15 (one
-  resized inverter; a slew split by `insert_buffer`), and each time the
-  router's passes left about 1,900 metal spacing markers on M1 and M2 (987
-  and 907 or 908), where the block's own route had ended with none; both
-  were stopped (`runs/15_release.rst`, sections 4 and 5). The cause is not
-  traced. Releases 1.0 and 1.1 did not need it: their ECO stages met timing
-  with Vt swaps alone or no change.
+- The ECO stage's route: the router reads the clock trees' non-default
+  rules differently on wires read from the database than on its own
+  (1,898 spacing markers on clock nets against none), so the stage takes the
+  rules off for its route (`runs/16b_eco_route.rst`). A clock net that an
+  ECO routes again is therefore routed to the default spacing, and the
+  router's behaviour is worked around, not explained. Release 1.1's swap
+  session also stopped (`FLW-0961`) on a swap of any instance whose name
+  has escaped brackets, such as a clock gate of `u_tx_hdrq`. Both fixes are
+  at the current commit and were shown on copies of run 16's database;
+  release 1.1 has the stage without them, which its build did not need.
 - The flow's wire model reads less resistance than sign-off's extraction:
   run 15's placement estimate gave `net8603` 0.163 ns of slew at the slow
   corner where extraction gave 0.332 ns, for nearly the same wire
@@ -173,11 +183,10 @@ packages. It runs the flow through global placement, `signoff run --early`
 on the placed database, the floorplan check `scripts/check_floorplan.tcl`
 and the case `tests/cases/icg_scan_enable_held.sh`, with `signoff run
 signoff/lnk_top.toml --only lock,design,bench,coverage,mutants` beside them
-on 6 threads in a folder of its own. On a clean clone of commit `9c1cde4`
+on 6 threads in a folder of its own. On a clean clone of commit `471eb85`
 with an empty home folder, `.ci/run` ended with 5 passed and 0 failed in
-11 min 6 s (666 s), on an otherwise idle machine; on `640191b`, beside the
-end of run 15's own checks and a scratch ECO session, it took 14 min 17 s.
-The commits after `9c1cde4` change only this README. The aim is 20 minutes.
+11 min 28 s (688 s), on an otherwise idle machine. The commits after
+`471eb85` change only records and documents. The aim is 20 minutes.
 
 | Command | What it does |
 | --- | --- |
