@@ -24,9 +24,10 @@ ORFS_BASE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
               DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
               WORK_HOME=$(abspath $(WORK)) \
               DONT_USE_CELLS='$(DONT_USE_CELLS)'
-ORFS       = $(ORFS_BASE) NUM_CORES=$(NUM_CORES)
+ORFS_VARIANT ?= base
+ORFS         = $(ORFS_BASE) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(ORFS_VARIANT)
 
-RESULTS = $(WORK)/results/asap7/lnk_top/base
+RESULTS ?= $(WORK)/results/asap7/lnk_top/base
 SOURCES = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(wildcard rtl/*.sv))
 
 FLOORPLAN_HOOKS = flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
@@ -34,10 +35,10 @@ PLACE_HOOKS     = flow/pins.tcl flow/scan_stitch.tcl flow/fanout.tcl
 CTS_HOOKS       = flow/pre_cts.tcl flow/macro_clocks.tcl flow/post_cts.tcl flow/scan_stitch.tcl \
                   flow/clock_leaves.tcl
 GRT_HOOKS       = flow/grt_layers.tcl flow/fanout.tcl
-ECO_HOOKS       = flow/eco.tcl flow/eco_swaps.tcl
+ECO_HOOKS       = flow/eco.tcl flow/eco_swaps.tcl flow/eco_route_held.py scripts/wire_compare.py
 FINAL_HOOKS     = flow/final_rc.tcl flow/final_report.tcl flow/macro_hold.tcl
 
-.PHONY: FORCE all synth floorplan global-place place cts grt route final gds views power-sources signoff signoff-steps ci-flow ci clean-flow
+.PHONY: FORCE all synth floorplan global-place place cts grt route final gds views views-build power-sources signoff signoff-steps ci-flow ci clean-flow
 
 all: gds
 
@@ -117,7 +118,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
 clean-flow:
-	rm -rf $(WORK)
+	rm -rf $(WORK) build/eco1
 
 # ============================================================================
 # Hand-off views
@@ -126,10 +127,14 @@ clean-flow:
 # Every view comes from the routed database, which each session reads and
 # none writes. A timing session loads one corner, because with both corners
 # loaded the fast Liberty view took the slow clock-to-output.
-VIEWS       = $(WORK)/views
+VIEWS      ?= $(WORK)/views
 VIEW_RUN    = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl VIEWS_DIR=$(abspath $(VIEWS))
 
 views: $(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory views-build
+
+# The views of a routed database that already exists, with no rebuild
+views-build:
 	@mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/lnk_top.gds
 	$(VIEW_RUN) VIEW=lef RUN_LOG_NAME_STEM=views_lef
@@ -189,10 +194,11 @@ power-sources: $(RESULTS)/2_floorplan.odb
 # Sign-off
 # ============================================================================
 
-# Rebuilds the block from synthesis, then runs sign-off and the project's own
-# checks on the result. Every step runs even after a failure, and so does
-# every own check (make -k): in the release run, a miss of check-clocks
-# stopped the checks before check-gray and check-phy-rx.
+# Rebuilds the block from synthesis and ECO 1 on its routed database, then
+# runs sign-off and the project's own checks on both levels. Every step runs
+# even after a failure, and so does every own check (make -k): in the release
+# run, a miss of check-clocks stopped the checks before check-gray and
+# check-phy-rx.
 REPORTS = $(WORK)/reports/asap7/lnk_top/base
 
 # Sign-off runs alone once the flow has ended, so it gets the router's count
@@ -212,7 +218,8 @@ signoff-steps:
 	            "$(SIGNOFF) -j $(SIGNOFF_CORES) --record" \
 	            "env ODB_FILE=$(RESULTS)/6_final.odb FLOW_CONFIG=flow/config.mk REQUIRE_CHAINS=1 openroad -exit -no_splash scripts/check_floorplan.tcl" \
 	            "python3 scripts/scan_shift_sim.py --odb $(RESULTS)/6_final.odb --chains $(REPORTS)/scan_chains.rpt" \
-	            "$(MAKE) --no-print-directory -k checks CHECK_VT_ODB=$(RESULTS)/6_final.odb"; do \
+	            "$(MAKE) --no-print-directory -k checks CHECK_VT_ODB=$(RESULTS)/6_final.odb" \
+	            "$(MAKE) --no-print-directory eco1-signoff-steps"; do \
 	  echo "=== $$step"; \
 	  if $$step; then echo "=== PASS"; else failed=$$((failed + 1)); echo "=== FAIL"; fi; \
 	done; \
@@ -236,10 +243,13 @@ ci-flow: global-place
 # own. Every step runs even after a failure, and the last line counts them.
 CI_DIR   = build/ci
 CI_RTL   = $(SIGNOFF) -j 6 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
+CI_ECO1  = $(ECO1_SIGNOFF) -j 6 --only lock,design,bench --out $(CI_DIR)/signoff_eco1
 
 ci:
 	@mkdir -p $(CI_DIR); \
-	$(CI_RTL) > $(CI_DIR)/rtl.log 2>&1 & rtl=$$!; \
+	($(CI_RTL) > $(CI_DIR)/rtl.log 2>&1; status=$$?; \
+	 $(MAKE) --no-print-directory eco1-synth > $(CI_DIR)/eco1.log 2>&1 && \
+	 $(CI_ECO1) >> $(CI_DIR)/eco1.log 2>&1 && exit $$status; exit 1) & rtl=$$!; \
 	passed=0; failed=0; \
 	for step in "$(MAKE) --no-print-directory global-place" \
 	            "$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb" \
@@ -249,9 +259,17 @@ ci:
 	  if $$step; then passed=$$((passed + 1)); echo "=== PASS"; \
 	  else failed=$$((failed + 1)); echo "=== FAIL"; fi; \
 	done; \
-	echo "=== $(CI_RTL)"; \
+	echo "=== $(CI_RTL), then $(CI_ECO1)"; \
 	if wait $$rtl; then status=PASS; passed=$$((passed + 1)); else status=FAIL; failed=$$((failed + 1)); fi; \
 	cat $(CI_DIR)/rtl.log; \
+	tail -40 $(CI_DIR)/eco1.log; \
 	echo "=== $$status"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ============================================================================
+# ECO 1
+# ============================================================================
+
+# Included last, since its rules use the stage stamps and results above
+include eco/eco1/eco1.mk

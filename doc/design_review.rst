@@ -8,7 +8,8 @@ Kamchatka-LNK Design Review
 The architecture of Kamchatka-LNK was reviewed against its requirements before
 any design work, by working concrete cases through it. Each fault that was
 shown with a failing case is listed below, with its fix and the test or run
-that covers it. A second review of the plan added the cases of section 3.
+that covers it. A second review of the plan added the cases of section 3, and
+ECO 1 was reviewed as section 4 describes.
 
 2 Findings of the first review
 ==============================
@@ -95,3 +96,96 @@ L4    medium     With skips dropped above half the depth, a fast lane     Skips 
                  that is also the latest settles at half the depth, and   depth (specification section 6.1).
                  depths 16 and 20 overflow at their tolerated skews.
 ===== ========== ======================================================== ============================================================ ================================================
+
+4 ECO 1
+=======
+
+The plan of ECO 1 (specification, section 14) was reviewed against the
+requirements and the architecture, which gave the findings E1 to E5 below and
+shaped the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - After a short core reset alone the value reaches the core 25 to 50 ns later, while an Init exchange on short channels can bring the link up first, and a CRC error on the first flit then times its retry request at the default.
+     - The link keeps its quiet time after a core reset until the value is loaded, so it takes no far-end flit before. The interface states what happens while the ring node is in reset (interface, section 5.4).
+     - bench run ``eco_e1`` (no channel delay, no skew, a CRC error on the first flit after link up, retry requests spaced by the written interval on the lanes), and ``eco_core_reset``
+   * - E2
+     - medium
+     - A long core reset raises the ask at its first edge, so the node opens a request that the core cannot acknowledge, and a ``CONFIG`` write during the reset then stops the ring for microseconds.
+     - The core reset drives the ask low. It rises after the reset and falls at the load, and the core's request synchronizer and edge history reset low.
+     - bench run ``eco_long_core_reset`` (10 us reset, one write inside it, frames pass, interval after the reset equal to the write)
+   * - E3
+     - medium
+     - A new core flop hung on the nearest leaf beside the ring node can sit on a gated branch of the replay macro's registers, whose gate is closed after a core reset, so the flop never sets.
+     - Each new flop takes the nearest leaf of the clock that the patched netlist gives it, traced to the clock port through buffers alone, so never behind a clock gate.
+     - ECO stage (message FLW-1014 names each leaf and its port), and equivalence at ``lnk_top_eco1`` (clocks item)
+   * - E4
+     - medium
+     - A new flop stitched between chain neighbours on different leaves meets shift hold only if its clock to output covers the skew, and the plan adds no buffer.
+     - Setup and hold are repaired on the new cells and the nets whose pins changed, with every other cell and net held, and the buffers count as added cells. The new flops are stitched between two flops of their own leaf.
+     - sign-off of ``lnk_top_eco1``, both modes at both corners
+   * - E5
+     - low
+     - The goals on cells added, cells removed and nets routed again stand outside the lock.
+     - No change to the locked limits. The goals are set from the patch's synthesis before the ECO runs, with their derivation in the specification.
+     - ``signoff/lnk_top_eco1.toml`` and specification, section 14.3
+
+The change as specified was then reviewed once against the requirements, the
+specification and the plan of the change alone. The review worked each phase
+of the handshake, both reset orders and the synchronizers' two or three edges
+through the plan. Its findings are listed below. Findings C1, C2 and C4 changed
+the design or its bounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - With both resets asserted and the ring reset released first, a re-send flag in the node opens a request that the core in reset cannot acknowledge, so the first ``CONFIG`` write stops the ring for the whole core reset.
+     - The node no longer sends its value on its own after a ring reset. The core asks for it after a reset of either domain, and its ask is low while it is in reset. A core reset asserted again while the ask is still crossing can still meet a request, as a second write does in release 1.1, which interface section 7 states.
+     - bench runs ``eco_both_resets`` and ``eco_core_in_ring_reset``
+   * - C2
+     - high
+     - A quiet time that lasts until the value is loaded or the ring node is seen in reset would restart when the ring reset ends with the link up, send Init and restart the far end.
+     - The quiet time ends once and starts again only at the next core reset, which the specification now states.
+     - bench run ``eco_core_in_ring_reset`` (link up while the ring node is in reset, and still up after the ring reset ends)
+   * - C3
+     - medium
+     - With ``ring_clk`` stopped and the node out of reset, a core reset never gets its value and the link never comes up, where release 1.1 did.
+     - The interface now requires ``ring_clk`` to run when a core reset ends with the node out of reset.
+     - not tested, because the bench always runs ``ring_clk``
+   * - C4
+     - low
+     - The bounds left out the wire of each crossing.
+     - Every bound includes 1 ns for each crossing, the maximum delay that the constraints set between the two clocks.
+     - the eco bench runs, each of which checks its bound
+   * - C5
+     - low
+     - The release 1.1 entry for a ring reset during a write said that the core keeps the written value, but a request that had not yet been seen can be lost.
+     - The entry now reads that the core keeps the written value or the previous one.
+     - none, since it describes release 1.1, which is not changed
+   * - C6
+     - medium
+     - A new flop on a clock leaf changes that leaf, and the arrival at its other flops moves.
+     - The leaf counts as a touched net and is routed again with every other net held. Sign-off times every flop on it.
+     - ECO run record (``runs/17_eco1.rst``) and the clock report on the ECO database
+   * - C7
+     - low
+     - A request that is already open when a core reset ends meets an ask pulse of two or three core cycles into ``ring_clk``.
+     - Stated in the specification. Losing the pulse is harmless, because the open request serves it.
+     - bench run ``eco_write_race``

@@ -305,11 +305,87 @@ Event to its ``STATUS`` bit                   80 ns at most
 Link state to ``LINK``                        40 ns at most
 ============================================= ==================================================
 
-``CONFIG`` reads the value held in the node, which is not always the interval
-that the core uses. After a core reset the core returns to 64 units while
-``CONFIG`` keeps the value last written. After a ring reset ``CONFIG`` reads
-``0x00000040`` while the core keeps the value last written. Software that needs
-a known interval after either reset should write ``CONFIG`` again.
+Release 1.1 and release 1.2 differ only in what happens to the interval
+after a reset of one domain. Release 1.2 is release 1.1 with ECO 1 applied.
+
+In release 1.1, ``CONFIG`` reads the value held in the node, which is not
+always the interval that the core uses. After a core reset the core returns to
+64 units while ``CONFIG`` keeps the value last written. After a ring reset
+``CONFIG`` reads ``0x00000040`` while the core keeps the value last written.
+Software that needs a known interval after either reset must write ``CONFIG``
+again.
+
+In release 1.2, the interval in use always follows ``CONFIG``. The core asks
+for the value after its own reset and after a ring reset, and the node answers
+with the same request and acknowledge as a write. The ask is low while the core
+is in reset and rises at the end of the first cycle after it. It also rises
+when the core sees the ring node in reset, and falls when the value is loaded.
+A load does not count while the ring node is in reset, because the node sends
+its reset value once the reset ends. Every transfer carries the value that
+``CONFIG`` reads at that time, so a transfer that turns out to be unneeded
+changes nothing. After a core reset the link takes no far-end flit until the
+value is loaded (specification, section 5.2), so ``fab_link_up`` never rises
+with the default in use. Skip words and then Init flits with acknowledge 0 are
+sent after the reset as in release 1.1, and neither end can enter ``UP``
+before a far-end Init has been taken.
+
+The cases are listed below. A bound counts from the first cycle after the
+reset named (section 6.1), in ``ring_clk`` cycles (R) and ``core_clk`` cycles
+(C), and includes 1 ns of wire for each crossing between the two clocks, the
+bound that the constraints set on it. The ``CONFIG`` write delay is the one
+given in the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 30 24
+
+   * - Case
+     - Release 1.1
+     - Release 1.2
+     - Bound in release 1.2
+   * - Core reset alone, ``CONFIG`` last written with V
+     - 64 units until the next write
+     - V, loaded before the link can come up
+     - 4 R + 5 C + 2 ns (47 ns at the nominal clocks, inside the 128-cycle
+       quiet time)
+   * - Ring reset alone
+     - The value last written, while ``CONFIG`` reads 64
+     - 64 units
+     - 3 R + 4 C + 1 ns from the first ``ring_clk`` cycle after the reset
+   * - Both resets, together or overlapping
+     - 64 units, while ``CONFIG`` reads 64
+     - 64 units
+     - 64 units from the end of the core reset. The value is sent again
+       after the later reset to end, within the bound of that reset's row,
+       and is the same.
+   * - ``CONFIG`` written while a transfer after a reset is running
+     - Not applicable
+     - The written value, never an older one
+     - The write waits on the input side until the transfer's acknowledge has
+       fallen, at most 9 R after the transfer's request rose, and then has the
+       write delay
+   * - ``CONFIG`` written during a long core reset
+     - The written value after the reset. The ring is not stopped by one
+       write.
+     - As release 1.1
+     - 3 C after the core reset
+   * - Core reset ends while the ring node is in reset
+     - 64 units
+     - 64 units. The link comes up without waiting for the ring node.
+     - The node sends 64 again within the ring reset's bound
+
+The link does not wait for a ring node that is in reset, because the ring reset
+can be held for any length of time and returns ``CONFIG`` to ``0x00000040``,
+which is exactly the value the core holds after its own reset. The core treats
+the node as in reset from two or three core cycles after the node's
+synchronized reset asserts until two or three core cycles after it is
+released. The quiet time ends once and does not start again before the next
+core reset, so a ring reset while the link is up never restarts the link.
+
+In release 1.2, ``ring_clk`` must run whenever the core reset ends while the
+ring node is out of reset. With ``ring_clk`` stopped, the ask cannot cross and
+the link stays in its quiet time until the clock starts. Release 1.1 had no such
+condition.
 
 Several events of one kind closer together than the crossing delay set their
 bit once. An event is recorded even if ``STATUS`` was cleared while the
@@ -366,8 +442,10 @@ Init flits, and the link restarts as given in the specification, section 5.2.
 the fabric takes at the first ``core_clk`` edge of the reset was in flight when
 the reset began, and the fabric must discard it with its partial transfers.
 
-The core reset returns the retry request interval to 64 units and clears
-``LINK`` within 40 ns. ``STATUS`` and ``CONFIG`` are kept.
+The core reset clears ``LINK`` within 40 ns. ``STATUS`` and ``CONFIG`` are
+kept. In release 1.1 the core reset returns the retry request interval to 64
+units. In release 1.2 the core loads the value of ``CONFIG`` again after the
+reset (section 5.4).
 
 6.3 Lane reset
 --------------
@@ -389,7 +467,8 @@ While ``ring_rst_n`` is low, ``ring_in_ready`` is low as soon as the reset
 input falls, with no clock edge, and ``ring_out_valid`` is low from the first
 ``ring_clk`` edge. Any frame held in the node is lost, including one whose
 command word has already left. ``STATUS`` returns to zero and ``CONFIG`` to
-``0x00000040``, while the core keeps its interval (section 5.4). Events that
+``0x00000040``. In release 1.1 the core keeps its interval, and in release
+1.2 it takes 64 units (section 5.4). Events that
 occur during the reset, or within three core cycles after it, are not
 recorded. The fabric and PHY ports are unaffected.
 
@@ -416,9 +495,15 @@ given below.
    * - Ring writes to ``CONFIG`` while the core is held in reset
      - The first write executes and the core loads its value when the reset ends. A second write waits until then, which stops the ring for the length of the core reset.
    * - Core reset during a ``CONFIG`` handshake
-     - The interval in use ends as either 64 units or the written value. Software should write ``CONFIG`` again after a core reset.
+     - Release 1.1: the interval in use ends as either 64 units or the written value, and software should write ``CONFIG`` again after a core reset. Release 1.2: the written value, loaded after the reset as in section 5.4.
    * - Ring reset during a ``CONFIG`` handshake
-     - The core keeps the written value, which it has loaded before the response's command word could be taken (section 5.4), unless the core is also in reset. A frame not yet executed is lost with no effect.
+     - Release 1.1: the core keeps the written value or the previous one, and loads the written value whenever its request was high for a ``ring_clk`` cycle before the reset. Release 1.2: 64 units, sent after the ring reset. In both, a frame not yet executed is lost with no effect.
+   * - Ring write to ``CONFIG`` in the cycle in which the node would answer the core's ask (release 1.2)
+     - The write executes and its request carries the written value, which serves both.
+   * - Core reset while the ring node is in reset (release 1.2)
+     - The link comes up on 64 units without waiting for the ring node, and loads 64 again when the ring reset ends.
+   * - Core reset asserted again while the core's ask is still crossing, within 4 R + 5 C of the previous core reset (release 1.2)
+     - The node can open a request for the ask while the core is in reset. A ``CONFIG`` write during that reset then waits on the input side until the core reset ends, as a second write does in release 1.1, and the core loads the written value.
    * - ``STATUS`` W1C write in the same ``ring_clk`` cycle as a new event on that bit
      - The event wins and the bit stays set.
    * - ``STATUS`` read in the same ``ring_clk`` cycle as a new event

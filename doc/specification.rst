@@ -55,12 +55,14 @@ Reset               Effect
 ``core_rst_n``      Clears all queues, buffers, credits, sequence state and the link state. Resets the
                     core side of every elastic buffer, and the write side of every elastic buffer
                     through a synchronizer in each lane domain. Returns the configuration shadow to its
-                    defaults. The link restarts with Init flits (section 5.2).
+                    defaults, and in release 1.2 loads it from ``CONFIG`` again before the link can
+                    come up. The link restarts with Init flits (section 5.2).
 ``rx_rst_nN``       Clears lane N's elastic buffer on both sides and the lane alignment. The receiver
                     discards flits until the lanes align again at the next marker, then recovers by
                     retry (section 5.5). No flit is lost and the link stays up.
 ``ring_rst_n``      Returns the ring node and its registers to their reset state. The core keeps its
-                    configuration shadow and its traffic.
+                    traffic. In release 1.1 it keeps its configuration shadow, and in release 1.2 it
+                    loads the reset value of ``CONFIG`` after the ring reset.
 =================== ====================================================================================
 
 While the logic behind a port is in reset the port accepts no transfer. Every
@@ -246,7 +248,9 @@ from reset values.
   as in ``UP``, and its retry request is sent once the end is up. In
   ``INIT_WAIT`` a bad flit is discarded.
 - For 128 core cycles after a core reset (``QUIET_CYCLES``) the end sends Init
-  flits with acknowledge 0 and ignores every flit it receives.
+  flits with acknowledge 0 and ignores every flit it receives. In release 1.2
+  the quiet time also lasts until the core has loaded the retry interval from
+  ``CONFIG``, or the ring node is in reset (interface, section 5.4).
 
 Init flits are unsequenced and may be lost, so they are sent back to back and
 several are in flight at once. The acknowledge bit keeps a late copy from
@@ -321,7 +325,7 @@ behind when it is 1 to 128 below it modulo 256, and ahead otherwise.
 
 On entering a retry wait the receiver has its transmitter send a retry request
 carrying the expected sequence number, and repeats it every 256 core cycles
-(configurable, section 9) until a replay start arrives. A retry request, replay
+(configurable, at least 64 cycles, section 9) until a replay start arrives. A retry request, replay
 start or Init is acted on whenever its CRC is good, in any receive state. This
 rule keeps a lost retry request, or two errors crossing in opposite
 directions, from leaving both ends waiting for each other.
@@ -494,10 +498,12 @@ node raises a request while it holds the new value, the core loads its shadow
 on each rising edge of the request it sees and raises its acknowledge, and the
 ring node then drops the request. A second write waits in the node, holding
 the ring, until the acknowledge has fallen. Each side's reset drives only its
-own signal low. A ring reset therefore never loads reset values into the core,
-and after a core reset the shadow holds its default until the next ring write
-completes. A read of ``CONFIG`` returns the node's own copy, which after a
-ring reset alone differs from the value the core uses.
+own signal low. In release 1.1 a ring reset therefore never loads reset values
+into the core, and after a core reset the shadow holds its default until the
+next ring write completes, so a read of ``CONFIG`` after a reset of one domain
+can differ from the value the core uses. In release 1.2 the core asks for the
+value after a reset of either domain, and the same handshake brings the shadow
+to the value that ``CONFIG`` reads (section 14, interface, section 5.4).
 
 Events cross from the core as toggles, merged into at most one toggle per 32
 core cycles, so none is lost to the slower clock. An event and a write of one
@@ -819,3 +825,108 @@ with no marker in four passes). The parasitics for the repair are extracted in a
 own, because extraction rewrites every wire of the database it runs in and
 drops the router's patches, after which the router finds faults at nearly
 every wire end (over a million in run 10's first ECO).
+
+14 ECO 1
+========
+
+14.1 Change
+-----------
+
+Release 1.2 is release 1.1 with one functional change, made as an ECO on the
+routed database of release 1.1. In release 1.1 the retry interval that the
+core uses can differ from ``CONFIG`` after a reset of one domain. In release
+1.2 it always follows ``CONFIG`` (interface, section 5.4). The frozen RTL and
+flow scripts stay as they are, so that ``make`` still rebuilds release 1.1.
+
+The change is confined to the ring node and the link control. Its registers
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Register
+     - Clock
+     - Change
+   * - ``u_ring.config_ask``
+     - core_clk
+     - New. Low during a core reset. Rises at the end of the first cycle after it, and whenever the ring node is seen in reset, and falls when the value is loaded.
+   * - ``u_ring.config_loaded``
+     - core_clk
+     - New. Set by a load while the ring node is out of reset, cleared by either reset.
+   * - ``u_ring.u_ask_sync.stage1``, ``stage2``
+     - ring_clk
+     - New two-flop synchronizer of ``config_ask``.
+   * - ``u_ring.config_request``
+     - ring_clk
+     - Also raised when the handshake is idle (request low and synchronized acknowledge low) and the synchronized ask is high.
+   * - ``u_link_ctrl.quiet``, ``quiet_count``
+     - core_clk
+     - The quiet time also lasts until the value is loaded or the ring node is seen in reset. The count stops at zero. Once ended, the quiet time does not start again before the next core reset.
+
+The four-phase handshake keeps its rule that each side's reset drives only its
+own signal low. The core's request synchronizer and edge history already reset
+low, so a request that is open when a core reset ends is loaded once the reset
+ends. The core drives ``config_ask`` low during its reset, so a ``CONFIG`` write
+during a long core reset opens the only request, as in release 1.1, and the
+ring is not stopped. The ask takes up to 4 R to cross, so a core reset asserted
+again within that time can still meet a request for the ask (interface, section
+7). The new crossing, ``config_ask`` into ``ring_clk``, is a single-bit level
+into a two-flop synchronizer, bounded by the existing 1 ns maximum delay
+between the two clocks. When the core reset ends with a request already open,
+the ask is high for only the two or three core cycles before the load, and the
+node may not see it, which is harmless because the open request serves it.
+
+14.2 Method
+-----------
+
+The RTL and testbench changes are a patch in ``eco/eco1/``, which ``make``
+applies to a copy of ``rtl/`` and ``tb/`` in the build. The ECO script
+synthesizes the patched RTL with the block's own synthesis settings, finds the
+changed registers by name, copies their fan-in cones into the routed database
+of release 1.1 and removes the gates that no longer drive anything. The new
+cells are placed with every other cell locked. Each new flop is put on a leaf
+of the clock tree that the patched netlist gives it, an ungated leaf since the
+RTL has no gate for these registers, and on a scan chain next to a flop of its
+own clock, so that no lockup latch is needed and no chain ends on a
+synchronizer's first stage. Setup and hold are repaired in both modes on the
+new cells and the nets that they touch, and only the touched nets are routed
+again, with every other net's wires held. Fill, GDS and the hand-off views
+follow as for the block.
+
+The ECO level is ``lnk_top_eco1``, signed off with the block's limits, a
+frozen comparison against release 1.1's routed database and goals of its own
+on the cells added, the cells removed and the nets routed again.
+
+14.3 ECO goals
+--------------
+
+The goals of the ECO level bound the change to the routed database. They were
+set from the patch's synthesis before the ECO ran, with the counts that
+``flow/eco_cones.py`` gives for the two netlists, which are listed below.
+
+================================================ =======
+Count from the two netlists                      Value
+================================================ =======
+Cells in the cones of the changed registers      34
+New registers                                    4
+Registers whose cone changed                     14
+Gates of release 1.1 that drive only those cones 30
+Nets on the patch                                58
+Nets left by the changed registers               10
+================================================ =======
+
+Each goal is the count that the patch gives plus an allowance for the steps
+that follow it on the database. The allowances are derived below.
+
+- Cells added: the 38 logic cells, one hold buffer for each new register and
+  each changed register (18), and up to four filler cells for each of these
+  56 cells, since each one placed in a filled row leaves at most two gaps that
+  the filler is put back into (224). The goal is 280.
+- Cells removed: the 30 gates, half again for the repair buffers that the flow
+  may have put on those cones (15), and up to three fillers under each of the
+  56 cells (168). The goal is 213.
+- Nets routed again: the 58 nets on the patch, the 10 nets that the changed
+  registers leave, four for each new register (its clock leaf, the two links of
+  its scan chain and the scan enable) and two for each of the 18 allowed hold
+  buffers. The goal is 120.

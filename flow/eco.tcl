@@ -133,80 +133,25 @@ proc ::eco_unrouted {} {
   return $nets
 }
 
-# Wires and router markers, counted around the detailed route
-proc ::eco_wires {} {
-  set wires [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      dict set wires [$net getName] [list [$wire length] [$wire count]]
-    }
-  }
-  return $wires
-}
-proc ::eco_markers {} {
-  set category [[ord::get_db_block] findMarkerCategory DRC]
-  return [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
-}
-
-# Routes the nets without wires, reports what else the router changed, and
-# writes the database with its parasitics extracted apart
+# Routes the touched nets with every other net held, in a session of its own
+# that writes the ECO's database, and reads its parasitics extracted apart.
+# The router read the clock trees' wires from the database against their
+# non-default rules as 1,898 spacing markers that its own route had not left,
+# and with the rules taken off it routed untouched clock nets again at default
+# spacing. Holding every other net as fixed shapes keeps their wires and rules
+# exactly as they were (runs/17_eco1.rst).
 proc ::eco_route {touched} {
-  set block [ord::get_db_block]
-
-  # Guides of the nets
-  set unguided 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} continue
-    if {[llength [$net getGuides]] == 0} {
-      incr unguided
-    }
-  }
-  utl::info FLW 956 "eco: $unguided nets without a routing guide"
-
-  set wires_before [::eco_wires]
-  set markers_before [::eco_markers]
-
-  # The router reads the clock tree's non-default rules (double spacing)
-  # differently on wires that it reads from the database than on wires that
-  # it routes itself: on run 15's routed database, which its own route had
-  # left with no marker, a pass around one resized inverter found 1,898
-  # spacing markers on M1 and M2, every one on a clock net with such a rule,
-  # and 3 with the rules taken off. The rules are taken off for the route,
-  # which leaves the routed clock wires as they are, and put back after it.
-  set rules {}
-  foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-      lappend rules $net $rule
-      $net setNonDefaultRule NULL
-    }
-  }
-  utl::info FLW 967 "eco: non-default rules taken off [expr {[llength $rules] / 2}] nets for the route"
-
-  # On a database with wires, the router's first pass routes only the nets
-  # without any. A neighbour whose pin access point changes is routed again
-  # as well. The pass still costs as much time and memory as a full one.
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-
-  foreach {net rule} $rules {
-    $net setNonDefaultRule $rule
-  }
-
-  set rerouted 0
-  set untouched 0
-  dict for {name wire} [::eco_wires] {
-    if {[dict exists $wires_before $name] && [dict get $wires_before $name] eq $wire} continue
-    incr rerouted
-    if {![dict exists $touched $name]} {
-      incr untouched
-    }
-  }
-  utl::info FLW 957 "eco: router markers $markers_before before, [::eco_markers] after;\
-    $rerouted nets with new wires, $untouched of them untouched"
-
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  set unrouted_file $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
+  set net_file $::env(RESULTS_DIR)/5_4_eco_touched.txt
+  set stream [open $net_file w]
+  puts $stream [join [dict keys $touched] \n]
+  close $stream
+  orfs_write_db $unrouted_file
+  exec env ECO_HELD_INPUT=$unrouted_file ECO_HELD_OUTPUT=$::env(RESULTS_DIR)/5_2_route.odb \
+    ECO_HELD_NETS=$net_file ECO_HELD_THREADS=$::env(NUM_CORES) \
+    ECO_HELD_WORK=$::env(RESULTS_DIR)/5_4_eco_held \
+    openroad -python -exit -no_splash -threads $::env(NUM_CORES) $::env(LNK_FLOW_DIR)/eco_route_held.py \
+    >@ stdout 2>@ stderr
   ::eco_parasitics $::env(RESULTS_DIR)/5_2_route.odb
 }
 
@@ -292,13 +237,7 @@ if {[::eco_changed $before] > 0} {
 # Timing after
 # ============================================================================
 
-# A net without a wire here would be open in the layout
-set unrouted [::eco_unrouted]
-if {[dict size $unrouted] > 0} {
-  utl::error FLW 960 "eco: [dict size $unrouted] nets without wires, first [lindex [dict keys $unrouted] 0]"
-}
-
-# After the route, the parasitics are those extracted again
+# The routed database was written by the route's own session, which fails on
+# a touched net left without a wire. The parasitics here are extracted from it.
 utl::info FLW 953 "eco: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
-  hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps after the repair"
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps after the repair

@@ -3,9 +3,9 @@
 # Own checks beside sign-off, included by the top Makefile
 # ============================================================================
 
-CHECK_DIR      = build/checks
+CHECK_DIR     ?= build/checks
 CHECK_JOBS    ?= 3
-CHECK_RESULTS  = build/lnk_top/results/asap7/lnk_top/base
+CHECK_RESULTS ?= build/lnk_top/results/asap7/lnk_top/base
 
 CHECK_NETLIST  ?= $(CHECK_RESULTS)/1_2_yosys.v
 CHECK_VT_ODB   ?= $(CHECK_RESULTS)/3_place.odb
@@ -16,7 +16,8 @@ CHECK_SDC      ?= constraints/lnk_top_func.sdc
 # else the clock tree database with estimated parasitics
 CHECK_FINAL    = $(wildcard $(CHECK_RESULTS)/6_final.odb)
 CHECK_ODB      ?= $(if $(CHECK_FINAL),$(CHECK_FINAL),$(CHECK_CTS_ODB))
-CHECK_SPEF_DIR ?= $(if $(CHECK_FINAL),build/signoff/lnk_top/parasitics)
+CHECK_LEVEL    ?= lnk_top
+CHECK_SPEF_DIR ?= $(if $(CHECK_FINAL),build/signoff/$(CHECK_LEVEL)/parasitics)
 CHECK_CORNERS  ?= slow fast
 
 RX_LATENCY_LIMIT    ?= 8
@@ -42,7 +43,8 @@ checks: check-four-state check-latency check-vt check-clocks check-gray check-ph
 # ============================================================================
 
 check-four-state:
-	scripts/four_state_sim.sh
+	env FOUR_STATE_SOURCE=$(SOURCE_ROOT) FOUR_STATE_WORK=$(CHECK_DIR)/four_state FOUR_STATE_NETLIST=$(CHECK_NETLIST) \
+	  scripts/four_state_sim.sh
 
 # The bench with a probe bound into it, which reads the lane pops
 $(LATENCY_BENCH): $(BENCH_SOURCES) $(BENCH_RTL) $(LATENCY_PROBE)
@@ -129,3 +131,4 @@ check-faults: $(LATENCY_BENCH)
 	$(call expect_failure,gray_low_skew,\
 	  env CORNER=fast DELAY_LIMIT_PS=$(GRAY_DELAY_LIMIT_PS) SKEW_LIMIT_PS=2 \
 	  REPORT_FILE=$(FAULT_DIR)/gray_low_skew.rpt $(GRAY_REPORT),MISS)
+	tests/cases/wire_compare_changed_net.sh $(CHECK_ODB)

@@ -22,15 +22,16 @@ mkdir -p "$work"
 # RTL
 image=""
 if [ -z "$netlist" ]; then
-  rtl_files="rtl/lnk_pkg.sv $(ls rtl/*.sv | grep -v lnk_pkg.sv) $(ls rtl/models/*.sv)"
+  source_root=${FOUR_STATE_SOURCE:-}
+  rtl_files="${source_root}rtl/lnk_pkg.sv $(ls ${source_root}rtl/*.sv | grep -v lnk_pkg.sv) $(ls ${source_root}rtl/models/*.sv)"
   if iverilog -g2012 -o "$work/rtl.vvp" -s four_state_tb $bench $rtl_files $cell_models \
        > "$work/rtl_build.log" 2>&1; then
     image=$work/rtl.vvp
     echo "source: RTL"
   else
     echo "note: Icarus cannot read the RTL, so the synthesized netlist is simulated"
-    grep -E "^rtl/.*(sorry|error)" "$work/rtl_build.log" | sed 's/^/  /'
-    netlist=build/lnk_top/results/asap7/lnk_top/base/1_2_yosys.v
+    grep -E "rtl/.*(sorry|error)" "$work/rtl_build.log" | sed 's/^/  /'
+    netlist=${FOUR_STATE_NETLIST:-build/lnk_top/results/asap7/lnk_top/base/1_2_yosys.v}
   fi
 fi
 

@@ -3,17 +3,22 @@
 # Testbench builds and runs, included by the top Makefile
 # ============================================================================
 
-BENCH_DIR     = build/tb
+BENCH_DIR    ?= build/tb
 BENCH_JOBS   ?= 3
 BENCH_PERIOD ?= 1.0
 
-BENCH_PACKAGES = rtl/lnk_pkg.sv tb/lnk_ref_pkg.sv tb/lnk_tb_pkg.sv
-BENCH_MODULES  = tb/lnk_far_end.sv tb/lnk_phy_lane.sv tb/lnk_fabric_agent.sv \
-                 tb/lnk_tx_monitor.sv tb/lnk_ring_agent.sv tb/lnk_tb.sv
+# A patched copy of rtl/ and tb/ is built by setting this to its folder,
+# ending in a slash
+SOURCE_ROOT ?=
+
+BENCH_PACKAGES = $(SOURCE_ROOT)rtl/lnk_pkg.sv $(SOURCE_ROOT)tb/lnk_ref_pkg.sv $(SOURCE_ROOT)tb/lnk_tb_pkg.sv
+BENCH_MODULES  = $(addprefix $(SOURCE_ROOT)tb/,lnk_far_end.sv lnk_phy_lane.sv lnk_fabric_agent.sv \
+                   lnk_tx_monitor.sv lnk_ring_agent.sv lnk_tb.sv)
 FLOW_HOME     ?= /opt/orfs/flow
 ASAP7_CELLS    = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-BENCH_RTL      = $(filter-out rtl/lnk_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard rtl/models/*.sv) $(ASAP7_CELLS)
-BENCH_SOURCES  = $(BENCH_PACKAGES) $(BENCH_MODULES) tb/lnk_tb_runs.svh
+BENCH_RTL      = $(filter-out $(SOURCE_ROOT)rtl/lnk_pkg.sv,$(wildcard $(SOURCE_ROOT)rtl/*.sv)) \
+                 $(wildcard $(SOURCE_ROOT)rtl/models/*.sv) $(ASAP7_CELLS)
+BENCH_SOURCES  = $(BENCH_PACKAGES) $(BENCH_MODULES) $(SOURCE_ROOT)tb/lnk_tb_runs.svh
 
 # One entry a run, its plusargs joined by commas
 BENCH_RUNS = +test=workload +test=skew_ppm +test=crc_errors +test=credits \
@@ -22,7 +27,7 @@ BENCH_RUNS = +test=workload +test=skew_ppm +test=crc_errors +test=credits \
 
 VERILATOR_BENCH = verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps \
                   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MODDUP \
-                  --top-module lnk_tb -Itb -Irtl
+                  --top-module lnk_tb -I$(SOURCE_ROOT)tb -I$(SOURCE_ROOT)rtl
 
 # Builds one variant: $(1) folder, $(2) extra files, $(3) extra flags
 define bench_build

@@ -1,0 +1,374 @@
+#!/usr/bin/env python3
+# ============================================================================
+# eco_route_held.py
+# ECO route of touched nets with every other net held
+# ============================================================================
+
+# Run as openroad -python -exit -no_splash -threads N eco_route_held.py, with
+# ECO_HELD_INPUT, ECO_HELD_OUTPUT, ECO_HELD_THREADS and optionally
+# ECO_HELD_NETS, ECO_HELD_WORK and ECO_HELD_END_ITERATION set.
+
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+import odb
+import openroad
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+import wire_compare  # noqa: E402
+
+start = time.time()
+
+
+def info(number, message):
+    print(f"[INFO FLW-{number:04d}] eco_route_held: {message}", flush=True)
+
+
+def error(number, message):
+    print(f"[ERROR FLW-{number:04d}] eco_route_held: {message}", flush=True)
+    sys.exit(1)
+
+
+def setting(name, default=None):
+    value = os.environ.get(name, "")
+    if value == "":
+        if default is None:
+            error(970, f"{name} is not set")
+        return default
+    return value
+
+
+# ============================================================================
+# Settings
+# ============================================================================
+
+input_file = setting("ECO_HELD_INPUT")
+output_file = setting("ECO_HELD_OUTPUT")
+threads = int(setting("ECO_HELD_THREADS"))
+net_file = setting("ECO_HELD_NETS", "")
+work = setting("ECO_HELD_WORK", os.path.join(os.path.dirname(os.path.abspath(output_file)), "eco_held"))
+end_iteration = int(setting("ECO_HELD_END_ITERATION", setting("DETAILED_ROUTE_END_ITERATION", "64")))
+min_layer = setting("MIN_ROUTING_LAYER", "M2")
+max_layer = setting("MAX_ROUTING_LAYER", "M7")
+min_clock_layer = setting("MIN_CLK_ROUTING_LAYER", "M4")
+os.makedirs(work, exist_ok=True)
+if not os.path.isfile(input_file):
+    error(970, f"no database {input_file}")
+
+tech = openroad.Tech()
+design = openroad.Design(tech)
+design.evalTclString(f"set_thread_count {threads}")
+design.evalTclString(f"read_db {input_file}")
+scratch = openroad.get_db().getChip().getBlock()
+
+# The real database is a second copy of the input in this process. Only the
+# touched nets' wires are written into it.
+real_db = odb.read_db(odb.dbDatabase.create(), input_file)
+real = real_db.getChip().getBlock()
+
+# The comparison counts from the caller's database, which is the input unless
+# this is the fresh session after a release
+reference_file = setting("ECO_HELD_REFERENCE", input_file)
+reference = odb.read_db(odb.dbDatabase.create(), reference_file).getChip().getBlock()
+wires_before = wire_compare.signatures(reference)
+rules_before = wire_compare.rules(reference)
+del reference
+
+
+def routable(net):
+    return not net.isSpecial() and net.getITermCount() + net.getBTermCount() >= 2
+
+
+# ============================================================================
+# Touched nets
+# ============================================================================
+
+if net_file:
+    names = sorted(wire_compare.read_names(net_file))
+    missing = [name for name in names if scratch.findNet(name) is None]
+    if missing:
+        error(971, f"{len(missing)} listed nets not in the database, first {missing[0]}")
+else:
+    names = sorted(net.getName() for net in scratch.getNets() if routable(net) and net.getWire() is None)
+touched = set(names)
+if not touched:
+    error(971, "no touched net")
+wired = [name for name in names if scratch.findNet(name).getWire() is not None]
+if wired:
+    error(971, f"{len(wired)} touched nets still have wires, first {wired[0]}")
+info(972, f"{len(touched)} touched nets")
+
+# ============================================================================
+# Held nets
+# ============================================================================
+
+# Every other net becomes special, its wire turned into special wires. The
+# router reads special wires as fixed shapes, so it neither moves them nor
+# checks them against each other. A clock net's rule shapes are fixed there
+# as well, which the router would check at default spacing only. Each one is
+# therefore covered by an obstruction wider by the rule's extra spacing, so
+# that a new wire keeps the rule's spacing from it.
+tech_db = openroad.get_db().getTech()
+spacing = {}
+for layer in tech_db.getLayers():
+    if layer.getType() == "ROUTING":
+        spacing[layer.getName()] = layer.getSpacing()
+
+
+keep_outs = {}
+
+
+def keep_out(net, layer_name, box, rule):
+    layer_rule = rule.getLayerRule(tech_db.findLayer(layer_name))
+    if layer_rule is None:
+        return 0
+    grow = layer_rule.getSpacing() - spacing[layer_name]
+    if grow <= 0:
+        return 0
+    obstruction = odb.dbObstruction.create(scratch, tech_db.findLayer(layer_name), box[0] - grow,
+                                           box[1] - grow, box[2] + grow, box[3] + grow)
+    keep_outs.setdefault(net.getName(), []).append(obstruction)
+    return 1
+
+
+held = 0
+held_shapes = 0
+unrouted_held = []
+keep_out_count = 0
+for net in scratch.getNets():
+    if net.isSpecial() or net.getName() in touched:
+        continue
+    wire = net.getWire()
+    rule = net.getNonDefaultRule()
+    if wire is not None:
+        swire = odb.dbSWire.create(net, "ROUTED")
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        while paths.getNextPath(path):
+            shape = odb.dbWirePathShape()
+            while paths.getNextShape(shape):
+                box = shape.shape
+                x, y = shape.point.x(), shape.point.y()
+                if box.isVia():
+                    via = box.getTechVia() or box.getVia()
+                    odb.dbSBox.create(swire, via, x, y, "NONE")
+                    if rule is not None and path.rule is not None:
+                        for via_box in via.getBoxes():
+                            layer = via_box.getTechLayer()
+                            if layer is not None and layer.getName() in spacing:
+                                keep_out_count += keep_out(net, layer.getName(), (x + via_box.xMin(), y + via_box.yMin(),
+                                                      x + via_box.xMax(), y + via_box.yMax()), rule)
+                else:
+                    odb.dbSBox.create(swire, shape.layer, box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+                    if rule is not None and path.rule is not None:
+                        keep_out_count += keep_out(net, shape.layer.getName(),
+                                              (box.xMin(), box.yMin(), box.xMax(), box.yMax()), rule)
+                held_shapes += 1
+        odb.dbWire.destroy(wire)
+    elif routable(net):
+        unrouted_held.append(net.getName())
+    if rule is not None:
+        net.setNonDefaultRule(None)
+    net.setSpecial()
+    held += 1
+info(973, f"{held} nets held as {held_shapes} special shapes, {keep_out_count} rule keep-outs")
+if unrouted_held:
+    print(f"[WARNING FLW-0973] eco_route_held: {len(unrouted_held)} untouched nets without wires are held "
+          f"open, first {unrouted_held[0]}", flush=True)
+
+# ============================================================================
+# Route
+# ============================================================================
+
+# The router crashed in the scratch session while it wrote its pin access
+# back over the access points kept in the database, so they are cleared
+# before every route
+def clear_access():
+    access_classes = {inst.getPinAccessIdx() for inst in scratch.getInsts()}
+    for inst in scratch.getInsts():
+        for pin in inst.getITerms():
+            pin.clearPrefAccessPoints()
+    for library in openroad.get_db().getLibs():
+        for master in library.getMasters():
+            for index in access_classes:
+                master.clearPinAccess(index)
+
+
+def route(round_number):
+    for net in scratch.getNets():
+        net.clearGuides()
+    clear_access()
+    design.evalTclString(f"global_route -verbose -congestion_report_file {work}/congestion_{round_number}.rpt")
+    route_log = f"{work}/detailed_route_{round_number}.log"
+    route_start = time.time()
+    design.evalTclString(f"tee -file {route_log} {{detailed_route -output_drc {work}/drc_{round_number}.rpt "
+                         f"-droute_end_iter {end_iteration} -verbose 1}}")
+    passes = []
+    with open(route_log) as stream:
+        for line in stream:
+            found = re.search(r"DRT-0199\]\s+Number of violations = (\d+)", line)
+            if found:
+                passes.append(int(found.group(1)))
+    if not passes:
+        error(974, f"no marker count in {route_log}")
+    category = scratch.findMarkerCategory("DRC")
+    markers = category.getMarkerCount() if category else 0
+    info(974, f"round {round_number}: router markers per pass {' '.join(map(str, passes))}, "
+              f"{markers} at the end, route {time.time() - route_start:.0f} s")
+    return max(markers, passes[-1])
+
+
+# Held nets in the markers of a touched net, for example a wire that runs
+# over a new cell's pin
+def blockers(round_number):
+    found = set()
+    with open(f"{work}/drc_{round_number}.rpt") as stream:
+        for line in stream:
+            if line.strip().startswith("srcs:"):
+                sources = [item[4:] for item in line.split()[1:] if item.startswith("net:")]
+                if any(name in touched for name in sources):
+                    found |= {name for name in sources if name not in touched and scratch.findNet(name)
+                              and scratch.findNet(name).getSigType() not in ("POWER", "GROUND")}
+    return sorted(found)
+
+
+design.evalTclString(f"set_routing_layers -signal {min_layer}-{max_layer} -clock {min_clock_layer}-{max_layer}")
+design.evalTclString(f"set_global_routing_layer_adjustment {min_layer}-{max_layer} 0.25")
+
+# A held net whose wire blocks a touched one, for example an M2 wire over a
+# new cell's pin, is released only when ECO_HELD_RELEASE is 1, because it
+# then loses its signed-off wire. The route is then done again in a fresh
+# session, with the released nets' wires removed and the nets routed with
+# the touched ones. A second route in the same session stopped with DRT-0218,
+# its guides missing pins of the released clock net.
+release = setting("ECO_HELD_RELEASE", "0") == "1"
+released = [name for name in setting("ECO_HELD_RELEASED", "").split(",") if name]
+markers = route(1)
+blocking = blockers(1) if markers else []
+if blocking:
+    info(974, f"{len(blocking)} held nets in markers of touched nets: {' '.join(blocking)}")
+if blocking and release:
+    fresh_db = odb.read_db(odb.dbDatabase.create(), input_file)
+    fresh = fresh_db.getChip().getBlock()
+    for name in blocking:
+        wire = fresh.findNet(name).getWire()
+        if wire is not None:
+            odb.dbWire.destroy(wire)
+    fresh_input = f"{work}/release_input.odb"
+    odb.write_db(fresh_db, fresh_input)
+    fresh_nets = f"{work}/release_nets.txt"
+    with open(fresh_nets, "w") as stream:
+        stream.write("".join(f"{name}\n" for name in names + blocking))
+    environment = dict(os.environ, ECO_HELD_INPUT=fresh_input, ECO_HELD_NETS=fresh_nets,
+                       ECO_HELD_WORK=f"{work}/release", ECO_HELD_RELEASE="0",
+                       ECO_HELD_RELEASED=",".join(released + blocking),
+                       ECO_HELD_REFERENCE=setting("ECO_HELD_REFERENCE", input_file))
+    info(974, f"released {len(blocking)} held nets, routing again in a fresh session")
+    status = subprocess.call(["openroad", "-python", "-exit", "-no_splash",
+                              os.path.abspath(__file__)], env=environment)
+    if os.path.isfile(f"{work}/release/touched.txt"):
+        shutil.copy(f"{work}/release/touched.txt", f"{work}/touched.txt")
+    sys.exit(status)
+with open(f"{work}/touched.txt", "w") as stream:
+    stream.write("".join(f"{name}\n" for name in names))
+
+# ============================================================================
+# Checks in the scratch session
+# ============================================================================
+
+def reaches(shapes, pin):
+    for layer, box in pin.getGeometries():
+        for shape_layers, x1, y1, x2, y2 in shapes:
+            if layer.getName() in shape_layers and x1 <= box.xMax() and x2 >= box.xMin() \
+                    and y1 <= box.yMax() and y2 >= box.yMin():
+                return True
+    return False
+
+
+def pin_shapes(wire):
+    shapes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        shape = odb.dbWirePathShape()
+        while paths.getNextShape(shape):
+            box = shape.shape
+            if box.isVia():
+                via = box.getTechVia() or box.getVia()
+                layers = (via.getBottomLayer().getName(), via.getTopLayer().getName())
+            else:
+                layers = (shape.layer.getName(),)
+            shapes.append((layers, box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return shapes
+
+
+def route_checks():
+    unrouted = [name for name in names if scratch.findNet(name).getWire() is None]
+    open_pins = []
+    for name in names:
+        net = scratch.findNet(name)
+        if net.getWire() is None:
+            continue
+        shapes = pin_shapes(net.getWire())
+        for pin in net.getITerms():
+            if not reaches(shapes, pin):
+                open_pins.append(f"{pin.getInst().getName()}/{pin.getMTerm().getName()}")
+    return unrouted, open_pins
+
+
+unrouted, open_pins = route_checks()
+info(975, f"{len(names) - len(unrouted)} of {len(names)} touched nets routed, {len(open_pins)} pins without a wire")
+
+# ============================================================================
+# Splice
+# ============================================================================
+
+# Both databases are read from one file, so their layers, vias, rules and
+# pins have the same ids, which dbWire append relies on. Every copy is
+# compared with its source shape by shape.
+for name in names:
+    source = scratch.findNet(name).getWire()
+    if source is None:
+        continue
+    target = real.findNet(name)
+    if target.getWire() is not None:
+        odb.dbWire.destroy(target.getWire())
+    odb.dbWire.create(target).append(source)
+    if sorted(wire_compare.wire_shapes(target.getWire())) != sorted(wire_compare.wire_shapes(source)):
+        error(976, f"the copied wire of {name} differs from the routed one")
+odb.write_db(real_db, output_file)
+info(977, f"{len(names) - len(unrouted)} wires written into {output_file}")
+
+# ============================================================================
+# Checks on the written database
+# ============================================================================
+
+check = odb.read_db(odb.dbDatabase.create(), output_file).getChip().getBlock()
+changed, outside = wire_compare.compare(wires_before, wire_compare.signatures(check), touched)
+lost = wire_compare.compare_rules(rules_before, wire_compare.rules(check))
+info(978, f"{len(changed)} nets with changed wires, {len(outside)} of them untouched, {len(released)} released, "
+          f"{len(rules_before) - len(lost)} of {len(rules_before)} non-default rules kept, "
+          f"{time.time() - start:.0f} s in all")
+
+faults = []
+if markers:
+    faults.append(f"{markers} router markers left")
+if blocking:
+    faults.append(f"{len(blocking)} held nets block touched ones, first {blocking[0]}")
+if unrouted:
+    faults.append(f"{len(unrouted)} touched nets without a wire, first {unrouted[0]}")
+if open_pins:
+    faults.append(f"{len(open_pins)} pins of touched nets without a wire, first {open_pins[0]}")
+if outside:
+    faults.append(f"{len(outside)} untouched nets with changed wires, first {outside[0]}")
+if lost:
+    faults.append(f"{len(lost)} non-default rules lost, first {lost[0]}")
+if faults:
+    error(979, "; ".join(faults))
+info(979, "passed")

@@ -1,0 +1,155 @@
+#!/usr/bin/env python3
+# ============================================================================
+# wire_compare.py
+# Net by net wire and rule comparison of two databases
+# ============================================================================
+
+# The odb module is only found inside OpenROAD, so the script is run as
+#   openroad -python -exit -no_splash scripts/wire_compare.py BEFORE.odb AFTER.odb
+
+import argparse
+import os
+import sys
+
+import odb
+
+
+def fail(message, status=1):
+    print(f"wire_compare: {message}", flush=True)
+    sys.exit(status)
+
+
+# ============================================================================
+# Wire shapes
+# ============================================================================
+
+# A shape is its layer, rectangle, via name and the rule of its path. The
+# rule is kept because a TAPER path and a rule path can have the same
+# rectangle on a layer whose rule width is the default one.
+def wire_shapes(wire):
+    shapes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        rule = path.rule.getName() if path.rule else ""
+        shape = odb.dbWirePathShape()
+        while paths.getNextShape(shape):
+            box = shape.shape
+            via = ""
+            if box.isVia():
+                via = box.getTechVia() or box.getVia()
+                via = via.getName() if via else "?"
+            shapes.append((shape.layer.getName(), box.xMin(), box.yMin(),
+                           box.xMax(), box.yMax(), via, rule))
+    return shapes
+
+
+def special_shapes(net):
+    shapes = []
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if box.isVia():
+                via = box.getTechVia() or box.getBlockVia()
+                layer = via.getName() if via else "?"
+            else:
+                layer = box.getTechLayer().getName()
+            shapes.append((layer, box.xMin(), box.yMin(), box.xMax(), box.yMax(),
+                           str(box.getWireShapeType())))
+    return shapes
+
+
+def signatures(block):
+    result = {}
+    for net in block.getNets():
+        wire = net.getWire()
+        shapes = sorted(wire_shapes(wire)) if wire else []
+        result[net.getName()] = (tuple(shapes), tuple(sorted(special_shapes(net))))
+    return result
+
+
+def rules(block):
+    return {net.getName(): net.getNonDefaultRule().getName()
+            for net in block.getNets() if net.getNonDefaultRule()}
+
+
+# ============================================================================
+# Comparison
+# ============================================================================
+
+def compare(before, after, allowed):
+    changed = sorted(name for name in set(before) | set(after)
+                     if before.get(name) != after.get(name))
+    outside = [name for name in changed if name not in allowed]
+    return changed, outside
+
+
+def compare_rules(before, after):
+    return sorted(f"{name} {rule} -> {after.get(name, 'none')}"
+                  for name, rule in before.items() if after.get(name) != rule)
+
+
+def read_block(path):
+    if not os.path.isfile(path):
+        fail(f"no database {path}", 2)
+    db = odb.read_db(odb.dbDatabase.create(), path)
+    if db is None or db.getChip() is None or db.getChip().getBlock() is None:
+        fail(f"{path} holds no block", 2)
+    return db.getChip().getBlock()
+
+
+def read_names(path):
+    if not os.path.isfile(path):
+        fail(f"no net list {path}", 2)
+    with open(path) as stream:
+        return {line.strip() for line in stream if line.strip()}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("before")
+    parser.add_argument("after")
+    parser.add_argument("--allowed", help="file of net names whose wires may change, one a line")
+    parser.add_argument("--routed", action="store_true",
+                        help="every allowed net must have a wire in the second database")
+    parser.add_argument("--list", type=int, default=10, help="changed nets listed")
+    arguments = parser.parse_args()
+
+    allowed = read_names(arguments.allowed) if arguments.allowed else set()
+    block_before = read_block(arguments.before)
+    block_after = read_block(arguments.after)
+
+    wires_before = signatures(block_before)
+    wires_after = signatures(block_after)
+    changed, outside = compare(wires_before, wires_after, allowed)
+    print(f"wire_compare: {len(wires_before)} nets before, {len(wires_after)} after, "
+          f"{len(changed)} with changed wires, {len(outside)} of them not allowed")
+    for name in outside[:arguments.list]:
+        print(f"  changed  {name}  {len(wires_before.get(name, ((), ()))[0])} -> "
+              f"{len(wires_after.get(name, ((), ()))[0])} shapes")
+
+    unrouted = []
+    if arguments.routed:
+        for name in sorted(allowed):
+            net = block_after.findNet(name)
+            if net is None or net.getWire() is None:
+                unrouted.append(name)
+        print(f"wire_compare: {len(allowed) - len(unrouted)} of {len(allowed)} allowed nets routed")
+        for name in unrouted[:arguments.list]:
+            print(f"  unrouted  {name}")
+
+    rules_before = rules(block_before)
+    lost = compare_rules(rules_before, rules(block_after))
+    print(f"wire_compare: {len(rules_before)} nets with a non-default rule before, "
+          f"{len(lost)} of them lost or changed")
+    for line in lost[:arguments.list]:
+        print(f"  rule  {line}")
+
+    if outside or lost or unrouted:
+        fail(f"FAIL {len(outside)} nets changed outside the allowed list, "
+             f"{len(lost)} rules lost, {len(unrouted)} allowed nets unrouted")
+    print("wire_compare: PASS", flush=True)
+
+
+if __name__ == "__main__":
+    main()
