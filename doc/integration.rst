@@ -191,7 +191,8 @@ domain. The effect of a reset of one domain alone is listed below
 Reset            Domain       Effect of this reset alone
 ================ ============ ==================================================================
 ``core_rst_n``   core_clk     Clears every queue, buffer, credit, sequence state and the link
-                              state, and returns the retry interval to its default. Both ready
+                              state. The retry interval returns to its default in release 1.1,
+                              and is loaded from ``CONFIG`` again in release 1.2. Both ready
                               outputs fall at once, with no clock edge. The lanes send skip
                               words until a marker, and the link restarts with Init flits. The
                               lane write sides are reset through a synchronizer in each lane
@@ -203,8 +204,9 @@ Reset            Domain       Effect of this reset alone
                               ``fab_link_up`` stays high and no header or carrier is lost.
 ``ring_rst_n``   ring_clk     Returns the ring node to its reset state. ``ring_in_ready`` falls
                               at once and a frame held in the node is lost. The core keeps its
-                              configuration and its traffic. The ring reset must reach every
-                              node of the ring together.
+                              traffic. It keeps its retry interval in release 1.1, and takes
+                              the reset value of ``CONFIG`` in release 1.2. The ring reset must
+                              reach every node of the ring together.
 ================ ============ ==================================================================
 
 The constraints bound each reset input as an asynchronous input, with a
@@ -394,9 +396,13 @@ Address  Name         Access  Reset          Content
 
 The ring pins are on the west edge below the west replay macro. A write to
 ``CONFIG`` reaches the core through a handshake before the response leaves,
-and events reach ``STATUS`` within 80 ns. Software should write ``CONFIG``
-again after a core or a ring reset, because each reset returns only its own
-side to the default.
+and events reach ``STATUS`` within 80 ns. In release 1.1, software must write
+``CONFIG`` again after a core or a ring reset, because each reset returns only
+its own side to the default. In release 1.2 the interval in use always
+follows ``CONFIG``, and no write is needed after a reset. ``ring_clk`` must
+then run whenever the core reset ends with the ring node out of reset,
+because the core waits for the node to send the value before the link can
+come up (Kamchatka-LNK Interface, section 5.4).
 
 9 Hand-off views
 ================

@@ -502,6 +502,8 @@ given below.
      - The write executes and its request carries the written value, which serves both.
    * - Core reset while the ring node is in reset (release 1.2)
      - The link comes up on 64 units without waiting for the ring node, and loads 64 again when the ring reset ends.
+   * - ``CONFIG`` lowered, by a write or in release 1.2 by a reset, below the time already spent in a running retry wait
+     - The retry timer is 10 bits wide and passes the new value only after it wraps, so the next retry request comes up to 1,024 core cycles later than the new value alone gives. The requests after it are spaced by the new value.
    * - Core reset asserted again while the core's ask is still crossing, within 4 R + 5 C of the previous core reset (release 1.2)
      - The node can open a request for the ask while the core is in reset. A ``CONFIG`` write during that reset then waits on the input side until the core reset ends, as a second write does in release 1.1, and the core loads the written value.
    * - ``STATUS`` W1C write in the same ``ring_clk`` cycle as a new event on that bit

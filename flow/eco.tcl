@@ -139,7 +139,9 @@ proc ::eco_unrouted {} {
 # non-default rules as 1,898 spacing markers that its own route had not left,
 # and with the rules taken off it routed untouched clock nets again at default
 # spacing. Holding every other net as fixed shapes keeps their wires and rules
-# exactly as they were (runs/17_eco1.rst).
+# exactly as they were; a held signal net that stays in the touched nets'
+# markers after a short first route is released and routed with them, and the
+# comparison after the route fails on any other changed wire (runs/17_eco1.rst).
 proc ::eco_route {touched} {
   set unrouted_file $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
   set net_file $::env(RESULTS_DIR)/5_4_eco_touched.txt
@@ -149,7 +151,7 @@ proc ::eco_route {touched} {
   orfs_write_db $unrouted_file
   exec env ECO_HELD_INPUT=$unrouted_file ECO_HELD_OUTPUT=$::env(RESULTS_DIR)/5_2_route.odb \
     ECO_HELD_NETS=$net_file ECO_HELD_THREADS=$::env(NUM_CORES) \
-    ECO_HELD_WORK=$::env(RESULTS_DIR)/5_4_eco_held \
+    ECO_HELD_WORK=$::env(RESULTS_DIR)/5_4_eco_held ECO_HELD_RELEASE=1 \
     openroad -python -exit -no_splash -threads $::env(NUM_CORES) $::env(LNK_FLOW_DIR)/eco_route_held.py \
     >@ stdout 2>@ stderr
   ::eco_parasitics $::env(RESULTS_DIR)/5_2_route.odb

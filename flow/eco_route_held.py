@@ -199,7 +199,7 @@ def clear_access():
                 master.clearPinAccess(index)
 
 
-def route(round_number):
+def route(round_number, iterations):
     for net in scratch.getNets():
         net.clearGuides()
     clear_access()
@@ -207,7 +207,7 @@ def route(round_number):
     route_log = f"{work}/detailed_route_{round_number}.log"
     route_start = time.time()
     design.evalTclString(f"tee -file {route_log} {{detailed_route -output_drc {work}/drc_{round_number}.rpt "
-                         f"-droute_end_iter {end_iteration} -verbose 1}}")
+                         f"-droute_end_iter {iterations} -verbose 1}}")
     passes = []
     with open(route_log) as stream:
         for line in stream:
@@ -248,7 +248,9 @@ design.evalTclString(f"set_global_routing_layer_adjustment {min_layer}-{max_laye
 # its guides missing pins of the released clock net.
 release = setting("ECO_HELD_RELEASE", "0") == "1"
 released = [name for name in setting("ECO_HELD_RELEASED", "").split(",") if name]
-markers = route(1)
+# Where release is allowed, a short first route tells whether a held wire
+# blocks a touched net: such markers stayed through 40 more passes.
+markers = route(1, min(end_iteration, 12) if release else end_iteration)
 blocking = blockers(1) if markers else []
 if blocking:
     info(974, f"{len(blocking)} held nets in markers of touched nets: {' '.join(blocking)}")

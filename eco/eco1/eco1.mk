@@ -85,7 +85,7 @@ $(ECO1_RESULTS)/5_route.odb: $(ECO1_RESULTS)/5_eco1_placed.odb
 	env ECO_HELD_INPUT=$(abspath $<) ECO_HELD_OUTPUT=$(abspath $@) \
 	  ECO_HELD_NETS=$(abspath $(ECO1_RESULTS))/5_eco1_touched.txt ECO_HELD_THREADS=$(ROUTE_CORES) \
 	  ECO_HELD_WORK=$(abspath $(ECO1_RESULTS))/eco_held \
-	  ECO_HELD_END_ITERATION=$(ECO_ROUTE_ITERATIONS) \
+	  ECO_HELD_END_ITERATION=$(ECO_ROUTE_ITERATIONS) ECO_HELD_RELEASE=1 \
 	  openroad -python -exit -no_splash -threads $(ROUTE_CORES) flow/eco_route_held.py \
 	  > $(ECO1_LOGS)/5_6_eco1_route.log 2>&1 || (tail -40 $(ECO1_LOGS)/5_6_eco1_route.log; exit 1)
 	grep -E "FLW|DRT-0199|DRT-0198" $(ECO1_LOGS)/5_6_eco1_route.log
