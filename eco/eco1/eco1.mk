@@ -37,7 +37,8 @@ eco1-source: $(ECO1_SOURCE)/applied
 # alone
 ECO1_SCENARIOS = +test=eco_core_reset +test=eco_ring_reset +test=eco_both_resets +test=eco_write_in_transfer \
                  +test=eco_long_core_reset +test=eco_core_in_ring_reset +test=eco_core_reset_handshake \
-                 +test=eco_ring_reset_handshake +test=eco_write_race +test=eco_e1
+                 +test=eco_ring_reset_handshake +test=eco_write_race +test=eco_e1 +test=eco_ring_flow \
+                 +test=eco_ring_far_restart
 
 eco1-bench: $(ECO1_SOURCE)/applied
 	$(MAKE) --no-print-directory bench SOURCE_ROOT=$(ECO1_SOURCE)/ BENCH_DIR=build/tb_eco1 \
