@@ -163,7 +163,7 @@ the design or its bounds.
      - high
      - A quiet time that lasts until the value is loaded or the ring node is seen in reset would restart when the ring reset ends with the link up, send Init and restart the far end.
      - The quiet time ends once and starts again only at the next core reset, which the specification now states.
-     - bench run ``eco_core_in_ring_reset`` (link up while the ring node is in reset, and still up after the ring reset ends)
+     - bench runs ``eco_core_in_ring_reset`` (link up while the ring node is in reset, and still up after the ring reset ends) and ``eco_ring_far_restart`` (a far-end restart whose first Init arrives while the node sends its value after a ring reset is taken within the bound of specification section 5.2)
    * - C3
      - medium
      - With ``ring_clk`` stopped and the node out of reset, a core reset never gets its value and the link never comes up, where release 1.1 did.

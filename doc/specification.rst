@@ -242,7 +242,11 @@ from reset values.
   The end drops ``fab_link_up``, empties its transmit header queue, transmit
   data buffer, replay buffer, receive header queue and receive data buffer,
   clears its sequence state and credits, loads the credits from that Init and
-  enters ``INIT_GOT``.
+  enters ``INIT_GOT``. ``fab_link_up`` falls at most 16 core cycles after the
+  first word of that Init reaches the latest lane: 6 cycles for the elastic
+  buffer write, synchronizer and output (section 12.2), 8 cycles of receive
+  latency (section 12.3), and one cycle each for the phase of the lane clock
+  and of the synchronizer.
 - In ``UP``, an Init with acknowledge 1 is ignored.
 - In ``INIT_GOT``, a CRC error or a loss of lane alignment starts a retry wait
   as in ``UP``, and its retry request is sent once the end is up. In
