@@ -152,6 +152,7 @@ proc ::eco_route {touched} {
   exec env ECO_HELD_INPUT=$unrouted_file ECO_HELD_OUTPUT=$::env(RESULTS_DIR)/5_2_route.odb \
     ECO_HELD_NETS=$net_file ECO_HELD_THREADS=$::env(NUM_CORES) \
     ECO_HELD_WORK=$::env(RESULTS_DIR)/5_4_eco_held ECO_HELD_RELEASE=1 \
+    ECO_HELD_BASE=$::env(RESULTS_DIR)/5_2_route_drt.odb \
     openroad -python -exit -no_splash -threads $::env(NUM_CORES) $::env(LNK_FLOW_DIR)/eco_route_held.py \
     >@ stdout 2>@ stderr
   ::eco_parasitics $::env(RESULTS_DIR)/5_2_route.odb

@@ -199,15 +199,15 @@ while {[llength $left_nets] > 0} {
   }
 }
 # Nets left with no pin at all
-set empty_nets 0
+set removed_nets {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    lappend removed_nets [$net getName]
     odb::dbNet_destroy $net
-    incr empty_nets
   }
 }
 utl::info FLW 1009 "eco1: [llength $new_cells] cone cells and [dict size $new_registers] registers added,\
-  [llength $removed] gates and $empty_nets empty nets removed"
+  [llength $removed] gates and [llength $removed_nets] empty nets removed"
 
 # ============================================================================
 # Clock leaves
@@ -671,6 +671,11 @@ utl::info FLW 1015 "eco1: $added_cells cells added (fillers among them), [llengt
   [llength $removed_fillers] fillers removed, [dict size $touched] nets to route"
 set stream [open $::env(ECO_REMOVED) w]
 puts $stream [join [concat $removed $removed_fillers] \n]
+close $stream
+
+# The wire comparison with release 1.1 takes these as removed, not changed
+set stream [open $::env(ECO_REMOVED_NETS) w]
+puts $stream [join $removed_nets \n]
 close $stream
 
 orfs_write_db $::env(RESULTS_DIR)/5_eco1_placed.odb

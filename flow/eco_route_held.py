@@ -103,6 +103,122 @@ if wired:
 info(972, f"{len(touched)} touched nets")
 
 # ============================================================================
+# Held nets too close to the touched cells
+# ============================================================================
+
+# A held wire is a fixed shape, and the router checks neither it nor a cell's
+# pins and obstructions against it, so a wire over a new cell is a short that
+# only LVS finds. Every held net whose wire comes closer to a cell on a
+# touched net than the layer's spacing is therefore routed with the touched
+# nets. On M2 and M3 the deck's corner rule is 2 nm wider than the spacing.
+tech_db = openroad.get_db().getTech()
+spacing = {}
+for layer in tech_db.getLayers():
+    if layer.getType() == "ROUTING":
+        spacing[layer.getName()] = layer.getSpacing()
+CORNER_EXTRA = {"M2": 2, "M3": 2}
+TILE = 1000
+
+
+def clearance(layer_name):
+    return spacing.get(layer_name, 0) + CORNER_EXTRA.get(layer_name, 0)
+
+
+def shape_boxes(shape):
+    box = shape.shape
+    if not box.isVia():
+        return [(shape.layer.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())]
+    via = box.getTechVia() or box.getVia()
+    x, y = shape.point.x(), shape.point.y()
+    return [(via_box.getTechLayer().getName(), x + via_box.xMin(), y + via_box.yMin(),
+             x + via_box.xMax(), y + via_box.yMax())
+            for via_box in via.getBoxes() if via_box.getTechLayer() is not None]
+
+
+def cell_shapes(inst):
+    shapes = []
+    for pin in inst.getITerms():
+        net_name = pin.getNet().getName() if pin.getNet() is not None else None
+        for layer, box in pin.getGeometries():
+            shapes.append((layer.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), net_name))
+    master = inst.getMaster()
+    bounds = inst.getBBox()
+    left, bottom = bounds.xMin(), bounds.yMin()
+    width, height = master.getWidth(), master.getHeight()
+    orient = inst.getOrient()
+    for obstruction in master.getObstructions():
+        if obstruction.getTechLayer() is None:
+            continue
+        x1, y1, x2, y2 = obstruction.xMin(), obstruction.yMin(), obstruction.xMax(), obstruction.yMax()
+        if orient in ("MX", "R180"):
+            y1, y2 = height - y2, height - y1
+        if orient in ("MY", "R180"):
+            x1, x2 = width - x2, width - x1
+        if orient not in ("R0", "MX", "MY", "R180"):
+            error(980, f"{inst.getName()} has orientation {orient}")
+        shapes.append((obstruction.getTechLayer().getName(), left + x1, bottom + y1, left + x2, bottom + y2, None))
+    return shapes
+
+
+# Only cells that the base database lacks or holds as another master count,
+# since every other cell kept its place and its neighbours' wires
+base_file = setting("ECO_HELD_BASE")
+base_block = odb.read_db(odb.dbDatabase.create(), base_file).getChip().getBlock()
+base_masters = {inst.getName(): inst.getMaster().getName() for inst in base_block.getInsts()}
+del base_block
+changed_cells = {}
+for name in names:
+    for pin in scratch.findNet(name).getITerms():
+        inst = pin.getInst()
+        if base_masters.get(inst.getName()) != inst.getMaster().getName():
+            changed_cells[inst.getName()] = inst
+info(981, f"{len(changed_cells)} cells on touched nets new or changed against {os.path.basename(base_file)}")
+
+cell_index = {}
+for inst in changed_cells.values():
+    for layer_name, x1, y1, x2, y2, net_name in cell_shapes(inst):
+        margin = clearance(layer_name)
+        for column in range((x1 - margin) // TILE, (x2 + margin) // TILE + 1):
+            for row in range((y1 - margin) // TILE, (y2 + margin) // TILE + 1):
+                cell_index.setdefault((layer_name, column, row), []).append((x1, y1, x2, y2, net_name))
+
+
+def too_close(net_name, layer_name, x1, y1, x2, y2):
+    margin = clearance(layer_name)
+    for column in range(x1 // TILE, x2 // TILE + 1):
+        for row in range(y1 // TILE, y2 // TILE + 1):
+            for cx1, cy1, cx2, cy2, pin_net in cell_index.get((layer_name, column, row), ()):
+                if pin_net == net_name:
+                    continue
+                dx = max(cx1 - x2, x1 - cx2, 0)
+                dy = max(cy1 - y2, y1 - cy2, 0)
+                if dx * dx + dy * dy < margin * margin:
+                    return True
+    return False
+
+
+close = []
+for net in scratch.getNets():
+    if net.isSpecial() or net.getName() in touched or net.getWire() is None:
+        continue
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    found = False
+    while not found and paths.getNextPath(path):
+        shape = odb.dbWirePathShape()
+        while not found and paths.getNextShape(shape):
+            found = any(too_close(net.getName(), *box) for box in shape_boxes(shape))
+    if found:
+        close.append(net.getName())
+info(981, f"{len(close)} held nets closer to those cells than the spacing, routed with them: "
+          f"{' '.join(close[:20])}")
+for name in close:
+    odb.dbWire.destroy(scratch.findNet(name).getWire())
+names = sorted(names + close)
+touched = set(names)
+
+# ============================================================================
 # Held nets
 # ============================================================================
 
@@ -112,13 +228,6 @@ info(972, f"{len(touched)} touched nets")
 # as well, which the router would check at default spacing only. Each one is
 # therefore covered by an obstruction wider by the rule's extra spacing, so
 # that a new wire keeps the rule's spacing from it.
-tech_db = openroad.get_db().getTech()
-spacing = {}
-for layer in tech_db.getLayers():
-    if layer.getType() == "ROUTING":
-        spacing[layer.getName()] = layer.getSpacing()
-
-
 keep_outs = {}
 
 
@@ -257,7 +366,7 @@ if blocking:
 if blocking and release:
     fresh_db = odb.read_db(odb.dbDatabase.create(), input_file)
     fresh = fresh_db.getChip().getBlock()
-    for name in blocking:
+    for name in names + blocking:
         wire = fresh.findNet(name).getWire()
         if wire is not None:
             odb.dbWire.destroy(wire)

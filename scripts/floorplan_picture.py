@@ -6,6 +6,8 @@
 # Runs in OpenROAD's Python, which reads the database and holds KLayout's
 # module for the drawing:
 #   env ODB_FILE=... PICTURE_FILE=... openroad -python -exit floorplan_picture.py
+# An ECO's database also takes PICTURE_BASE, the database it was made on, and
+# PICTURE_NETS, a file of the nets that it routed again.
 
 import collections
 import os
@@ -256,6 +258,43 @@ def arrow(points, colour):
     shapes.insert(kdb.DPolygon([kdb.DPoint(x, y) for x, y in head]))
 
 
+# ECO overlay: the touched nets' wires, and each logic cell that the base
+# database lacks, drawn 2 um wide so that it shows at this scale
+base_file = os.environ.get("PICTURE_BASE", "")
+net_file = os.environ.get("PICTURE_NETS", "")
+overlay = []
+if net_file:
+    wire_shapes = layer("touched wire", 0x00a0ff)
+    with open(net_file) as stream:
+        touched_names = [line.strip() for line in stream if line.strip()]
+    for name in touched_names:
+        net = block.findNet(name)
+        if net is None or net.getWire() is None:
+            raise SystemExit(f"floorplan_picture: touched net {name} has no wire")
+        paths = odb.dbWirePathItr()
+        paths.begin(net.getWire())
+        path = odb.dbWirePath()
+        while paths.getNextPath(path):
+            shape = odb.dbWirePathShape()
+            while paths.getNextShape(shape):
+                bounds = shape.shape
+                wire_shapes.insert(box(microns(bounds.xMin()), microns(bounds.yMin()),
+                                       microns(bounds.xMax()), microns(bounds.yMax())))
+    overlay.append((f"Touched nets, {len(touched_names)}", 0x00a0ff))
+if base_file:
+    base_db = odb.dbDatabase.create()
+    odb.read_db(base_db, base_file)
+    base_names = {inst.getName() for inst in base_db.getChip().getBlock().getInsts()}
+    added_shapes = layer("added cell", 0xff0000, 0x000000)
+    added = 0
+    for inst in cells:
+        if inst.getName() in base_names or inst.getMaster().getName().startswith(("FILLER", "DECAP", "TAPCELL")):
+            continue
+        x, y = centre(inst.getBBox())
+        added_shapes.insert(box(x - 1.0, y - 1.0, x + 1.0, y + 1.0))
+        added += 1
+    overlay.append((f"Added logic cells, {added}", 0xff0000))
+
 receive_pins = centre_of(r"^fab_rx_")
 transmit_pins = centre_of(r"^fab_tx_")
 arrow([(middle[1][0], 6), middle[1], middle[2], middle[3], (receive_pins[0], die_height - 4)], 0x10305a)
@@ -270,6 +309,7 @@ entries = [(name, colour, 0) for name, colour, _ in UNITS] + [(UNASSIGNED[0], UN
 entries += [("SRAM macro", 0x505050, 0), ("PHY keep-out", 0xc00000, 5)]
 entries += [(f"{name} pins", colour, 0) for name, colour, _ in PIN_GROUPS]
 entries += [("Receive flow", 0x10305a, 0), ("Transmit flow", 0x6a1a08, 0)]
+entries += [(name, colour, 0) for name, colour in overlay]
 for name, colour, dither in entries:
     swatch = layer("legend " + name, colour if dither == 0 else 0xffffff, colour, dither)
     swatch.insert(box(legend_x, row - 10 * pixel, legend_x + 12 * pixel, row))

@@ -110,6 +110,7 @@ def main():
     parser.add_argument("before")
     parser.add_argument("after")
     parser.add_argument("--allowed", help="file of net names whose wires may change, one a line")
+    parser.add_argument("--removed", help="file of net names that the change removed, one a line")
     parser.add_argument("--routed", action="store_true",
                         help="every allowed net must have a wire in the second database")
     parser.add_argument("--list", type=int, default=10, help="changed nets listed")
@@ -121,6 +122,18 @@ def main():
 
     wires_before = signatures(block_before)
     wires_after = signatures(block_after)
+
+    # A removed net must be gone from the second database, and is not
+    # compared, so that a net lost without being listed still fails
+    removed = read_names(arguments.removed) if arguments.removed else set()
+    kept = sorted(name for name in removed if name in wires_after or name not in wires_before)
+    for name in removed:
+        wires_before.pop(name, None)
+        wires_after.pop(name, None)
+    print(f"wire_compare: {len(removed)} nets listed as removed, {len(kept)} of them not removed")
+    for name in kept[:arguments.list]:
+        print(f"  kept  {name}")
+
     changed, outside = compare(wires_before, wires_after, allowed)
     print(f"wire_compare: {len(wires_before)} nets before, {len(wires_after)} after, "
           f"{len(changed)} with changed wires, {len(outside)} of them not allowed")
@@ -145,9 +158,10 @@ def main():
     for line in lost[:arguments.list]:
         print(f"  rule  {line}")
 
-    if outside or lost or unrouted:
+    if outside or lost or unrouted or kept:
         fail(f"FAIL {len(outside)} nets changed outside the allowed list, "
-             f"{len(lost)} rules lost, {len(unrouted)} allowed nets unrouted")
+             f"{len(lost)} rules lost, {len(unrouted)} allowed nets unrouted, "
+             f"{len(kept)} listed nets not removed")
     print("wire_compare: PASS", flush=True)
 
 

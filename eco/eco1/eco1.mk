@@ -79,14 +79,15 @@ $(ECO1_RESULTS)/5_eco1_placed.odb: $(ECO1_RESULTS)/5_eco1_patch.json
 	  ECO_BASE_CHAINS=$(abspath $(REPORTS))/scan_chains.rpt \
 	  ECO_CHAIN_REPORT=$(abspath $(ECO1_REPORTS))/scan_chains.rpt \
 	  ECO_TOUCHED=$(abspath $(ECO1_RESULTS))/5_eco1_touched.txt \
-	  ECO_REMOVED=$(abspath $(ECO1_RESULTS))/5_eco1_removed.txt
+	  ECO_REMOVED=$(abspath $(ECO1_RESULTS))/5_eco1_removed.txt \
+	  ECO_REMOVED_NETS=$(abspath $(ECO1_RESULTS))/5_eco1_removed_nets.txt
 
 # Only the touched nets are routed, with every other net held
 $(ECO1_RESULTS)/5_route.odb: $(ECO1_RESULTS)/5_eco1_placed.odb
 	env ECO_HELD_INPUT=$(abspath $<) ECO_HELD_OUTPUT=$(abspath $@) \
 	  ECO_HELD_NETS=$(abspath $(ECO1_RESULTS))/5_eco1_touched.txt ECO_HELD_THREADS=$(ROUTE_CORES) \
 	  ECO_HELD_WORK=$(abspath $(ECO1_RESULTS))/eco_held \
-	  ECO_HELD_END_ITERATION=$(ECO_ROUTE_ITERATIONS) ECO_HELD_RELEASE=1 \
+	  ECO_HELD_END_ITERATION=$(ECO_ROUTE_ITERATIONS) ECO_HELD_RELEASE=1 ECO_HELD_BASE=$(abspath $(RESULTS))/6_final.odb \
 	  openroad -python -exit -no_splash -threads $(ROUTE_CORES) flow/eco_route_held.py \
 	  > $(ECO1_LOGS)/5_6_eco1_route.log 2>&1 || (tail -40 $(ECO1_LOGS)/5_6_eco1_route.log; exit 1)
 	grep -E "FLW|DRT-0199|DRT-0198" $(ECO1_LOGS)/5_6_eco1_route.log
@@ -132,9 +133,9 @@ eco1-signoff-steps:
 	            "$(MAKE) --no-print-directory eco1-frozen-check" \
 	            "$(MAKE) --no-print-directory eco1-views" \
 	            "$(MAKE) --no-print-directory eco1-check-views" \
-	            "openroad -python -exit -no_splash scripts/wire_compare.py $(RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.odb --allowed $(ECO1_RESULTS)/eco_held/touched.txt" \
+	            "openroad -python -exit -no_splash scripts/wire_compare.py $(RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.odb --allowed $(ECO1_RESULTS)/eco_held/touched.txt --removed $(ECO1_RESULTS)/5_eco1_removed_nets.txt" \
 	            "$(ECO1_SIGNOFF) -j $(SIGNOFF_CORES) --record" \
-	            "env ODB_FILE=$(ECO1_RESULTS)/6_final.odb FLOW_CONFIG=flow/config.mk REQUIRE_CHAINS=1 openroad -exit -no_splash scripts/check_floorplan.tcl" \
+	            "env ODB_FILE=$(ECO1_RESULTS)/6_final.odb FLOORPLAN_ODB=$(RESULTS)/2_1_floorplan.odb FLOW_CONFIG=flow/config.mk REQUIRE_CHAINS=1 openroad -exit -no_splash scripts/check_floorplan.tcl" \
 	            "python3 scripts/scan_shift_sim.py --odb $(ECO1_RESULTS)/6_final.odb --chains $(ECO1_REPORTS)/scan_chains.rpt --work build/scan_eco1/sim" \
 	            "$(MAKE) --no-print-directory -k checks $(ECO1_CHECKS)"; do \
 	  echo "=== $$step"; \

@@ -8,6 +8,9 @@ import argparse
 import json
 
 
+FILLER_PREFIX = "FILLER_"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the [frozen] table of the ECO level")
     parser.add_argument("--patch", required=True, help="patch description from eco_cones.py")
@@ -21,6 +24,10 @@ def main():
         removed = [line.strip() for line in stream if line.strip()]
     sinks = [register["name"] for register in patch["registers"]]
 
+    # The placement comparison passes over fill, and sign-off fails an
+    # exception that matches no change, so the removed fillers are left out
+    gates = [name for name in removed if not name.startswith(FILLER_PREFIX)]
+
     def names(values):
         return ",\n".join(f'  "{value}"' for value in values)
 
@@ -31,14 +38,14 @@ def main():
             "# Frozen comparison of ECO 1, written by eco/eco1/frozen_toml.py\n"
             "# ============================================================================\n\n"
             "# Generated from the ECO run (make eco1-frozen). The removed cells are the\n"
-            "# gates that drove only the changed registers and the filler cells that the\n"
-            "# new cells displaced, and the added sinks are the new registers.\n"
+            "# gates that drove only the changed registers, and the added sinks are the\n"
+            "# new registers.\n"
             "[frozen]\n"
             'start  = "build/lnk_top/results/asap7/lnk_top/base/6_final.odb"\n'
             'keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]\n'
-            f"except = [\n{names(removed + sinks)}\n]\n"
-            'reason = "ECO 1 removes the gates that fed only the changed registers and the fillers under '
-            'its new cells, and adds its new registers as sinks of ungated clock leaves"\n')
+            f"except = [\n{names(gates + sinks)}\n]\n"
+            'reason = "ECO 1 removes the gates that fed only the changed registers, '
+            'and adds its new registers as sinks of ungated clock leaves"\n')
 
 
 if __name__ == "__main__":

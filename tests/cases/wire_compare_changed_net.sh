@@ -1,16 +1,18 @@
 #!/usr/bin/env bash
 # ============================================================================
 # wire_compare_changed_net.sh
-# Wire comparison on a moved wire and a lost rule
+# Wire comparison on moved, lost and removed wires
 # ============================================================================
 
 # Usage: tests/cases/wire_compare_changed_net.sh ROUTED_ODB
 # ROUTED_ODB is a routed database with at least one net on a non-default
-# rule, for example the block's 6_final.odb. The case writes three copies.
+# rule, for example the block's 6_final.odb. The case writes four copies.
 # In the first nothing changes, in the second one signal net's wire is
-# replaced by an M2 segment a pitch above its first pin, and in the third one clock net loses its rule.
-# scripts/wire_compare.py must pass on the first and fail on the other two
-# with its FAIL line naming the fault.
+# replaced by an M2 segment a pitch above its first pin, in the third one
+# clock net loses its rule, and in the fourth one signal net is removed.
+# scripts/wire_compare.py must pass on the first, and on the fourth with that
+# net listed as removed, and fail with its FAIL line naming the fault on the
+# second, the third, the fourth unlisted and the first with the net listed.
 set -euo pipefail
 source_odb=$(realpath "$1")
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -53,6 +55,14 @@ block = db.getChip().getBlock()
 block.findNet(clock.getName()).setNonDefaultRule(None)
 odb.write_db(db, folder + "/lost_rule.odb")
 print(f"case: rule of {clock.getName()} dropped")
+
+db = odb.read_db(odb.dbDatabase.create(), source)
+block = db.getChip().getBlock()
+odb.dbNet.destroy(block.findNet(signal.getName()))
+odb.write_db(db, folder + "/removed.odb")
+with open(folder + "/removed.txt", "w") as stream:
+    stream.write(signal.getName() + "\n")
+print(f"case: net {signal.getName()} removed")
 PYTHON
 
 env CASE_SOURCE="$source_odb" CASE_DIR="$scratch" \
@@ -62,19 +72,32 @@ env CASE_SOURCE="$source_odb" CASE_DIR="$scratch" \
 }
 
 status=0
-for case in good moved_wire lost_rule; do
-  if openroad -python -exit -no_splash "$root/scripts/wire_compare.py" "$source_odb" "$scratch/$case.odb" \
-       > "$scratch/$case.log" 2>&1; then
+for case in good moved_wire lost_rule removed_listed removed_unlisted kept_listed; do
+  case $case in
+    removed_*) after=removed ;;
+    kept_*)    after=good ;;
+    *)         after=$case ;;
+  esac
+  listed=()
+  if [[ $case == *_listed ]]; then
+    listed=(--removed "$scratch/removed.txt")
+  fi
+  if openroad -python -exit -no_splash "$root/scripts/wire_compare.py" "$source_odb" "$scratch/$after.odb" \
+       "${listed[@]}" > "$scratch/$case.log" 2>&1; then
     result=passed
   else
     result=failed
   fi
   line=$(grep -E 'wire_compare: (PASS|FAIL)' "$scratch/$case.log" | head -1 || true)
-  if [ $case = good ] && [ $result = passed ] && [[ $line == *PASS* ]]; then
+  if [[ $case == good || $case == removed_listed ]] && [ $result = passed ] && [[ $line == *PASS* ]]; then
     echo "PASS  $case: the comparison passed: $line"
   elif [ $case = moved_wire ] && [ $result = failed ] && [[ $line == *"FAIL 1 nets changed outside"* ]]; then
     echo "PASS  $case: the comparison failed as expected: $line"
   elif [ $case = lost_rule ] && [ $result = failed ] && [[ $line == *"0 nets changed outside the allowed list, 1 rules lost"* ]]; then
+    echo "PASS  $case: the comparison failed as expected: $line"
+  elif [ $case = removed_unlisted ] && [ $result = failed ] && [[ $line == *"FAIL 1 nets changed outside"* ]]; then
+    echo "PASS  $case: the comparison failed as expected: $line"
+  elif [ $case = kept_listed ] && [ $result = failed ] && [[ $line == *"1 listed nets not removed"* ]]; then
     echo "PASS  $case: the comparison failed as expected: $line"
   else
     echo "FAIL  $case: the comparison $result: ${line:-no wire_compare line}"
