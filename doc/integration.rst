@@ -25,6 +25,13 @@ routed database with sign-off's extracted parasitics. Each figure
 is marked with its run. The function, ports and registers are those of the
 Kamchatka-LNK Interface and the Kamchatka-LNK Link Layer Specification.
 
+Release 1.2 adds ECO 1 to release 1.1's routed database and is not signed
+off: its ECO database failed sign-off's equivalence, routing and DRC checks
+in runs 17 and 17b (Run 17: ECO 1 on Release 1.1's Routed Database, among
+the flow run records). Until it passes, the views of release 1.1 are the
+ones to integrate, with release 1.1's behaviour of the retry interval after
+a reset (section 8).
+
 2 Outline and pins
 ==================
 

@@ -34,6 +34,9 @@ Run   Design                       Stage         WNS (ps)  TNS (ns)  Hold (ps) O
 15    macro clocks, ICG swap       sign-off      +14.7     0         +3.9      0         0      15,769
 16    release 1.1, load bound      sign-off      +9.1      0         +4.4      0         0      15,867
 16b   run 16 routed, ECO cases     ECO stage     +2.9      --        +1.1      --        0      --
+17    release 1.2 run, block       sign-off      +9.1      0         +4.4      0         0      15,867
+17    release 1.2 run, ECO 1       sign-off      +8.1      0         +4.4      0         13     15,869
+17b   run 17, ECO 1 at 23558b6     sign-off      +5.6      0         +4.4      0         59     15,869
 ===== ============================ ============= ========= ========= ========= ========= ====== ==========
 
 Run 06 tried the clock tree settings and the macro clock hook and was not
@@ -136,3 +139,16 @@ Die area                        29,642 um2
 
 Run 10 sized the core before the scan swap, which gave a die of 188.80 x
 146.11 um (27,585 um2), about 7% smaller.
+
+Run 17 is the first release run of release 1.2: one ``make signoff`` on a
+clean clone of commit ``4adc583``, which rebuilt release 1.1's block and
+made ECO 1 on its routed database (``runs/17_eco1.rst``). Its first row is
+the block, which passed sign-off as in run 16. Its second is the ECO level,
+which failed sign-off: its DRC count is the deck's corner spacing markers,
+and its area is the placed cell area without fill and taps (11,187 um2) and
+the macros.
+
+Run 17b repeats run 17's ECO steps on its build at commit ``23558b6``, which
+releases held nets over new cells and corrects three checks' inputs. It
+failed sign-off on fewer checks, and its DRC count is again the deck's corner
+spacing markers.

@@ -20,30 +20,45 @@ data buffer macros under the fabric pins. The routed layout of run 16 is in
 
 ## Status
 
+Release 1.2 is release 1.1 with ECO 1, which makes the retry interval in use
+follow `CONFIG` after a reset of either domain (`doc/interface.rst`, section
+5.4; `doc/specification.rst`, section 14). It is made as an ECO on release
+1.1's routed database: the RTL and bench changes are a patch in `eco/eco1/`,
+and the ECO level `lnk_top_eco1` has its own sign-off configuration.
+**Release 1.2 is not signed off.** Its first release run, run 17, was one
+`make signoff` on a clean clone of commit `4adc583` beside the lock
+(`runs/17_eco1.rst`). It rebuilt release 1.1's block exactly as run 16 did,
+and the block gave **SIGNOFF PASS** again with 28 checks passed, the lock
+check among them, and every own check passed. The ECO level failed
+sign-off's equiv, frozen, routing, drc and lvs checks and three own checks.
+Commit `23558b6` fixes four of these causes, and run 17b repeated the ECO
+steps on run 17's build at that commit: the LVS shorts, the frozen table and
+the two own check faults are gone, and sign-off still fails equiv (64 CRC
+registers undecided), routing and drc (corner and end-of-line spacing
+between routed and held wires) and the goal on nets routed again (121
+against 120). The receive latency check also still fails on the ECO bench.
+No single `make signoff` has yet passed at both levels. Every commit after
+`23558b6` changes only records and documents.
+
 Release 1.1 is the design at commit `42f3048`: RTL frozen at `09085d5`, the
 flow last changed in `42f3048`. Its release run, run 16, is one `make
-signoff` on a clean clone of that commit, with `build/` linked to an empty
-folder (`runs/16_release.rst`): the flow rebuilt the block from synthesis to
-the GDS in 1 h 41 min, detailed routing ended with no marker after seven
-passes, the ECO stage found no violation and kept the routed database, the
-views read back clean in all six sessions, `signoff run
-signoff/lnk_top.toml --record` gave **SIGNOFF PASS** with 27 checks passed,
-no pending row and the rest not applicable (`runs/signoff.csv`), and every
-own check passed: `make signoff` ended with 0 of its 7 steps failed, in
-2 h 16 min 39 s. `signoff run signoff/lnk_top.toml --release` on the same
-build then gave **SIGNOFF PASS** under the release bars, with 28 checks
-passed, the record check among them, matching all 16 figures of
-`runs/signoff.csv`. Figures below come from run 16.
+signoff` on a clean clone of that commit (`runs/16_release.rst`), which gave
+**SIGNOFF PASS** with 27 checks passed and every own check passed, and
+`signoff run signoff/lnk_top.toml --release` then gave **SIGNOFF PASS**
+with 28 checks. The block's figures below come from run 16 and were
+repeated by run 17; the ECO level's come from runs 17 and 17b.
 
-The current commit adds, after release 1.1, two ECO stage fixes that run 16
-did not reach, since its ECO stage changed nothing (commit `471eb85`,
-`runs/16b_eco_route.rst`): the stage's route takes the clock trees'
-non-default rules off for its route and puts them back, and its swap
-session reads escaped instance names whole. They were shown on copies of
-run 16's routed database, 378 added hold buffers routed with no marker
-left in four passes and 27 Vt swaps applied with every wire kept, but
-no `make signoff` has run at the current commit. Every other commit after
-`42f3048` changes only records and documents.
+Release 1.2 changes, for the block's users, the retry interval after a reset
+of one domain (interface, section 5.4): a core reset alone takes the written
+value before the link sends its first Init, a ring reset alone or both
+resets give 64 units within the delay of a `CONFIG` write, and `ring_clk`
+must run when a core reset ends with the ring node out of reset. In the
+layout it adds 38 logic cells and removes 26 gates, with every other cell
+in place, and routes 95 nets again, 21 of them untouched nets whose wires
+lay over a new cell or in a routed net's markers; every other wire and all
+414 clock rules stay as they were. The ECO stage of the block's own flow
+holds untouched nets in the same way since `d94c6dc`, where commit
+`471eb85` had taken the clock trees' rules off for its route.
 
 Release 1.1 differs from release 1.0 (commit `f9ba0b3`, run 14,
 `runs/14_release.rst`) by three flow changes: the clock tree hook places
@@ -64,11 +79,14 @@ ECO stage swaps a clock gate whose enable misses setup to its SLVT flavour
 | Clock trees and hold repair | closed: every macro clock pin 24.3 ps or more ahead of its feeding registers at both corners (run 16) |
 | Data slew | closed: the resizer bounds every net to 64 loads; worst 0.268 ns against 0.32 ns (run 16) |
 | Detailed route | closed: 28,063 markers after the first pass, none after the seventh, 1 h 1 min on 14 threads (run 16) |
-| ECO stage | Vt swaps applied to the routed database as read, every wire kept (runs 13c, 15, 16b); run 16 met timing at the stage and kept its routed database; added cells route their nets again with no marker left: 378 hold buffers on a copy of run 16's database, 0 markers after four passes in 12 min (run 16b, current commit, not in release 1.1) |
+| ECO stage | Vt swaps applied to the routed database as read, every wire kept (runs 13c, 15, 16b); runs 16 and 17 met timing at the stage and kept the routed database; since `d94c6dc` the stage routes only the touched nets with every other net held, which ECO 1 exercised (runs 17, 17b) and the block's own stage has not |
+| ECO 1 patch, bench, coverage, mutants | pass: `--only lock,design,bench,coverage,mutants` at `lnk_top_eco1`, commit `f84ca42`; a second mutant draw (seed 3) 29 of 30 |
+| ECO 1 on the routed database | open: 38 cells added, 26 removed, 95 nets routed, no untouched wire changed and 414 of 414 clock rules kept (run 17b); sign-off fails equiv, routing, drc and goals, and the receive latency own check fails (`runs/17_eco1.rst`) |
 | Fill, GDS, hand-off views and their read-back | closed: built by run 16, all six read-back sessions pass |
 | Integration notes | `doc/integration.rst`, figures of runs 11 and 16 |
-| Full sign-off run in both modes | closed: run 16, SIGNOFF PASS, and `--release` PASS |
+| Full sign-off run in both modes | block closed: runs 16 and 17, SIGNOFF PASS, and `--release` PASS in run 16; ECO level open |
 | Release 1.1 | commit `42f3048`, run 16 (`runs/16_release.rst`) |
+| Release 1.2 | not signed off; candidate commit `23558b6`, runs 17 and 17b |
 
 ## Targets and results
 
@@ -111,18 +129,57 @@ macros' 4,682 um2 it fills 56.2% of the 28,240 um2 core, with 1,975 hold
 buffers from the tree stage and 83 from global routing, against 11,760 um2, 63.2% of a 7% smaller core and
 about 8,500 hold buffers in run 10.
 
+The ECO level `lnk_top_eco1` is held to the same limits and to its own
+goals. Its figures below come from run 17b, `make eco1-signoff-steps` at
+commit `23558b6` on run 17's build, with sign-off's extracted parasitics;
+`runs/signoff.csv` holds its sign-off figures beside the block's.
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS | **FAIL**: 25 passed; equiv, routing, drc and goals failed | run 17b |
+| Equivalence with the patched synthesis | proved | 64 of 15,146 registers undecided, all in the CRC units | runs 17, 17b |
+| Netlist against the patched RTL (rtl), gate simulation | pass | pass, 7 of 7 and 24 of 24 | run 17b |
+| Setup and hold slack, both modes, extracted | 0 | +5.6 ps (func, slow), +4.4 ps (fast) | run 17b |
+| Routing rules | no marker | 0 shorts, 88 corner spacing markers on M2 and M3, 4 end-of-line markers on M4 | run 17b |
+| DRC deck | no class beyond a stock block's | 59 corner spacing markers (M2.S.6, M3.S.6) on 64 of 320 windows | run 17b |
+| LVS | clean | pass (9 shorts in run 17) | run 17b |
+| Frozen: pins, pin order, outline, placement, clock tree | unchanged but the listed cells | pass | run 17b |
+| Cells added, cells removed, nets routed again | 280, 213, 120 | 38, 26, **121** | run 17b |
+| Untouched nets with changed wires, clock rules kept | 0, 414 of 414 | 0, 414 of 414 | `scripts/wire_compare.py`, run 17b |
+| Scan shift, floorplan check, four-state | every chain, 8 of 8, every output | 16 of 16, 8 of 8, 15 of 15 | run 17b |
+| Receive and transmit latency, ECO bench | 8 and 10 cycles | **9** and 8 | `make check-latency`, runs 17, 17b |
+| SLVT share, clocks, Gray buses, PHY receive | as the block | pass; `core_clk` 331.5 ps and 71.2 ps at the slow corner | run 17b |
+
 ## Open items
 
-- The ECO stage's route: the router reads the clock trees' non-default
-  rules differently on wires read from the database than on its own
-  (1,898 spacing markers on clock nets against none), so the stage takes the
-  rules off for its route (`runs/16b_eco_route.rst`). A clock net that an
-  ECO routes again is therefore routed to the default spacing, and the
-  router's behaviour is worked around, not explained. Release 1.1's swap
-  session also stopped (`FLW-0961`) on a swap of any instance whose name
-  has escaped brackets, such as a clock gate of `u_tx_hdrq`. Both fixes are
-  at the current commit and were shown on copies of run 16's database;
-  release 1.1 has the stage without them, which its build did not need.
+- ECO 1 is not signed off (`runs/17_eco1.rst`). The equivalence check
+  leaves 64 CRC registers undecided, because the patched synthesis
+  restructured the unchanged CRC units against the database's, after two
+  attempts (patience 3 and 12); the next is a patched netlist as
+  `files.synth`. The route keeps the spacing from a held wire but not the
+  corner and end-of-line rules, which leaves 92 routing markers and 59 deck
+  markers between routed and held wires, after two attempts (releasing the
+  held nets over new cells, and obstructions around held shapes, which was
+  stopped at 2,731 markers); the next is to check the spliced database with
+  the router's own checker and release the nets that it names. The 18 held
+  nets released over the new scan flops put the nets routed again at 121
+  against the goal of 120, whose derivation did not allow for them. None of
+  these stands in `signoff/pending` yet.
+- The router reads its own clock wires back from the database against
+  their non-default rules, because its reader skips each path's rule and
+  holds every tapered shape near a pin to the rule's doubled spacing
+  (`runs/17_eco1.rst`, section 5.1, from the router's public source). The
+  ECO route therefore holds every untouched net as fixed shapes, and releases
+  a held net only when it lies over a new cell or in a routed net's markers.
+- The receive latency check reads 9 cycles on the ECO bench, whose `latency`
+  entry also runs two ECO scenarios with random fabric back-pressure. The
+  headers over 8 cycles waited in the receive header queue while
+  `fab_rx_hdr_ready` was low, and release 1.1's RTL gives the same figures
+  on that bench; the check still times them.
+- The bench's own behavioural model of the port (`make bench-selftest`)
+  passes 11 of its 12 runs: `lane_reset` fails because the model takes flits
+  within 400 cycles of a lane reset whose release met a marker, where the
+  RTL realigns first. The RTL passes the run.
 - The flow's wire model reads less resistance than sign-off's extraction:
   run 15's placement estimate gave `net8603` 0.163 ns of slew at the slow
   corner where extraction gave 0.332 ns, for nearly the same wire
@@ -146,9 +203,6 @@ about 8,500 hold buffers in run 10.
   block's hold can read a few picoseconds worse in the accelerator's flat
   timing than alone, so the integration must time this block's ports and
   macro inputs flat.
-- The clean clone of the release run had no lock folder beside it, so its
-  lock check was not applicable; `signoff lock` in the working checkout
-  passed on the same limits file.
 - The ECO stage's swaps are chosen in the resizer's incremental global
   route, which destroys the routed wires of every net on a swapped cell,
   and are then applied to a fresh copy of the routed database
@@ -169,7 +223,11 @@ about 8,500 hold buffers in run 10.
   reset of one lane clock edge, which needs a core reset pulse that no core
   clock edge samples, and a skip counted as lost at a full buffer differs
   only in the cycle before a stalled buffer drains, where the next word
-  overflows the buffer in the design as well.
+  overflows the buffer in the design as well. In a second draw (seed 3) on
+  the ECO design the one survivor overstates the replay read count by one
+  while the read pipeline is empty, which happens during a replay only with
+  three halves held, where both counts pass the replay's tests, so no choice
+  of flit changes; the proof did not finish in the tool's time.
 - The own four-state check runs on the synthesized netlist, because Icarus
   cannot read the packed array parameters of the CRC units.
 - The macros are modelled by the kit's fakeram views with typical timing
@@ -183,10 +241,13 @@ packages. It runs the flow through global placement, `signoff run --early`
 on the placed database, the floorplan check `scripts/check_floorplan.tcl`
 and the case `tests/cases/icg_scan_enable_held.sh`, with `signoff run
 signoff/lnk_top.toml --only lock,design,bench,coverage,mutants` beside them
-on 6 threads in a folder of its own. On a clean clone of commit `471eb85`
-with an empty home folder, `.ci/run` ended with 5 passed and 0 failed in
-11 min 28 s (688 s), on an otherwise idle machine. The commits after
-`471eb85` change only records and documents. The aim is 20 minutes.
+on 6 threads in a folder of its own, followed there by the ECO level's patched
+synthesis and `signoff run signoff/lnk_top_eco1.toml --only
+lock,design,bench`. On a clean clone of commit `23558b6` with an empty home
+folder, `.ci/run` ended with 5 passed and 0 failed in 11 min 12 s (672 s),
+beside the end of run 17b's own checks. The clone had no lock folder beside
+it, so the lock check was not applicable there. The commits after `23558b6`
+change only records and documents. The aim is 20 minutes.
 
 | Command | What it does |
 | --- | --- |
@@ -204,9 +265,11 @@ with an empty home folder, `.ci/run` ended with 5 passed and 0 failed in
 | `make check-faults` | every own check on a bad input, each expected to fail |
 | `make signoff` | the whole flow from a clean build, the views, sign-off and the own checks |
 | `make signoff-steps` | the same steps on the build as it stands, redoing only the stages whose inputs changed |
+| `make eco1-signoff-steps` | ECO 1 on the block's routed database, its views, sign-off at `lnk_top_eco1` and its own checks |
+| `make eco1-bench` | the ECO bench's 12 entries and each ECO scenario alone, on the patched RTL |
 
-Only a `SIGNOFF PASS` from `signoff run signoff/lnk_top.toml` counts as
-signed off. The project needs the installed `signoff` command, which is its
+Only a `SIGNOFF PASS` from `signoff run signoff/lnk_top.toml` and from
+`signoff run signoff/lnk_top_eco1.toml` counts as signed off. The project needs the installed `signoff` command, which is its
 sign-off, OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator,
 Icarus Verilog, KLayout's Python module for the layout picture, and Rumur from
 Debian's packages for the protocol models.
