@@ -895,7 +895,9 @@ RTL has no gate for these registers, and on a scan chain next to a flop of its
 own clock, so that no lockup latch is needed and no chain ends on a
 synchronizer's first stage. Setup and hold are repaired in both modes on the
 new cells and the nets that they touch, and only the touched nets are routed
-again, with every other net's wires held. Fill, GDS and the hand-off views
+again, with every other net's wires held. A held net whose wire lies closer
+than the spacing to a new cell, or in a routed net's markers, is routed
+again with them. Fill, GDS and the hand-off views
 follow as for the block.
 
 The ECO level is ``lnk_top_eco1``, signed off with the block's limits, a
@@ -934,3 +936,8 @@ that follow it on the database. The allowances are derived below.
   registers leave, four for each new register (its clock leaf, the two links of
   its scan chain and the scan enable) and two for each of the 18 allowed hold
   buffers. The goal is 120.
+
+The derivation does not allow for held nets whose wires lie over a new cell.
+Run 17b routed 18 such nets again, so its count was 121, one over the goal,
+which stands as it was set (Run 17: ECO 1 on Release 1.1's Routed Database,
+section 8).
