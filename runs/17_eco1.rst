@@ -350,4 +350,6 @@ lie over a new cell. The goal was left as it was set.
   extra prints, not from a committed check. The check and the
   specification's definition of receive latency are unchanged.
 - No single ``make signoff`` has passed at both levels, and ``--release``
-  was not run on the ECO level.
+  was not run on either level in runs 17 and 17b. Run 17b remade the
+  block's routed database at ``23558b6`` without running its sign-off
+  again, since its ECO stage kept the database as run 17's had.
