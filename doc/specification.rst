@@ -900,6 +900,14 @@ than the spacing to a new cell, or in a routed net's markers, is routed
 again with them. Fill, GDS and the hand-off views
 follow as for the block.
 
+The equivalence check compares the ECO's layout with the netlist that the
+ECO means to build: release 1.1's synthesized netlist with the same cones
+copied in and the same gates swept, written by ``flow/eco_netlist.py``. That
+script fails unless the written netlist simulates equal to the patched RTL's
+synthesis at every register input and output port, over 16,384 random
+patterns. The check against the patched RTL itself (sign-off's ``rtl``)
+compares the layout with the RTL directly.
+
 The ECO level is ``lnk_top_eco1``, signed off with the block's limits, a
 frozen comparison against release 1.1's routed database and goals of its own
 on the cells added, the cells removed and the nets routed again.

@@ -7,10 +7,11 @@ include  = ["signoff/lnk_top_eco1.limits.toml", "signoff/lnk_top.power.toml", "s
 design   = "eco/eco1/design.json"
 patience = 3
 
-# The patched RTL resynthesized with the block's settings, and the ECO's
+# Release 1.1's synthesized netlist with the ECO's cones (flow/eco_netlist.py,
+# which simulates it equal to the patched RTL's synthesis), and the ECO's
 # database on release 1.1's
 [files]
-synth = "build/eco1/synth/results/asap7/lnk_top/base/1_2_yosys.v"
+synth = "build/lnk_top/results/asap7/lnk_top/eco1/1_2_patched.v"
 odb   = "build/lnk_top/results/asap7/lnk_top/eco1/6_final.odb"
 gds   = "build/lnk_top/results/asap7/lnk_top/eco1/6_final.gds"
 

@@ -7,6 +7,7 @@ ECO1_DIR      = build/eco1
 ECO1_SOURCE   = $(ECO1_DIR)/src
 ECO1_SYNTH    = $(ECO1_DIR)/synth
 ECO1_NETLIST  = $(ECO1_SYNTH)/results/asap7/lnk_top/base/1_2_yosys.v
+ECO1_PATCHED  = $(WORK)/results/asap7/lnk_top/eco1/1_2_patched.v
 ECO1_RESULTS  = $(WORK)/results/asap7/lnk_top/eco1
 ECO1_REPORTS  = $(WORK)/reports/asap7/lnk_top/eco1
 ECO1_LOGS     = $(WORK)/logs/asap7/lnk_top/eco1
@@ -14,7 +15,7 @@ ECO1_PATCHES  = eco/eco1/rtl.patch eco/eco1/tb.patch
 ECO1_ORFS     = $(ORFS) FLOW_VARIANT=eco1
 ECO1_SIGNOFF  = signoff run signoff/lnk_top_eco1.toml
 
-.PHONY: eco1-source eco1-bench eco1-synth eco1 eco1-gds eco1-frozen eco1-frozen-check eco1-views eco1-check-views eco1-signoff-steps
+.PHONY: eco1-source eco1-bench eco1-synth eco1-netlist eco1 eco1-gds eco1-frozen eco1-frozen-check eco1-views eco1-check-views eco1-signoff-steps
 
 # ============================================================================
 # Patched sources
@@ -68,7 +69,22 @@ INPUTS_eco1 = flow/eco_cones.py flow/eco1_apply.tcl flow/eco_route_held.py scrip
 $(ECO1_RESULTS)/5_eco1_patch.json: $(RESULTS)/6_final.odb $(ECO1_NETLIST) $(STAMPS)/eco1.sum
 	@mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS)
 	python3 flow/eco_cones.py --old $(RESULTS)/1_2_yosys.v --new $(ECO1_NETLIST) \
-	  --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --output $@ | tee $(ECO1_REPORTS)/eco1_cones.rpt
+	  --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --output $@ > $(ECO1_REPORTS)/eco1_cones.rpt 2>&1; \
+	  status=$$?; cat $(ECO1_REPORTS)/eco1_cones.rpt; if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
+
+# The same cones copied into release 1.1's synthesized netlist, with the same
+# sweep: the netlist that the ECO means to build, which sign-off's equivalence
+# check compares with the ECO's layout. The script fails unless that netlist
+# simulates equal to the patched synthesis at every register input and
+# output port.
+INPUTS_eco1_netlist = flow/eco_netlist.py flow/eco_cones.py
+
+$(ECO1_PATCHED): $(ECO1_RESULTS)/5_eco1_patch.json $(STAMPS)/eco1_netlist.sum
+	python3 flow/eco_netlist.py --old $(RESULTS)/1_2_yosys.v --new $(ECO1_NETLIST) --patch $< \
+	  --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --output $@ > $(ECO1_REPORTS)/eco1_netlist.rpt 2>&1; \
+	  status=$$?; cat $(ECO1_REPORTS)/eco1_netlist.rpt; if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
+
+eco1-netlist: $(ECO1_PATCHED)
 
 # The cones copied in, placed, clocked, stitched and repaired
 $(ECO1_RESULTS)/5_eco1_placed.odb: $(ECO1_RESULTS)/5_eco1_patch.json
@@ -100,7 +116,7 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.odb
 	$(ECO1_ORFS) do-gds
 
 eco1: $(ECO1_RESULTS)/6_final.odb
-eco1-gds: $(ECO1_RESULTS)/6_final.gds
+eco1-gds: $(ECO1_RESULTS)/6_final.gds $(ECO1_PATCHED)
 
 # The frozen table names the cells that the run removed. It is committed, and
 # sign-off compares a rebuilt one with it.
