@@ -588,7 +588,10 @@ a flit leaves the lane output stages to the cycle in which its slot 0 header is
 valid at ``fab_rx_hdr``, and is at most 8 cycles. Transmit latency is counted
 from the cycle in which ``fab_tx_hdr`` is taken to the first cycle in which a
 PHY word holds a byte of that header, and is at most 10 cycles with no credit
-or window wait, markers and skip words included.
+or window wait, markers and skip words included. Both hold without
+contention: a receive header that meets a stall at ``fab_rx_hdr`` (a header
+held there with ``fab_rx_hdr_ready`` low) between its first lane word and its
+arrival is not bound by the receive limit.
 
 12.4 Elastic buffer depth
 -------------------------

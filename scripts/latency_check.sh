@@ -44,12 +44,15 @@ for log in "$work"/*.log; do
   rx=$(awk '$1 == "FIGURE" && $2 == "rx_latency_cycles" { print $3 }' "$log")
   tx=$(awk '$1 == "FIGURE" && $2 == "tx_latency_cycles" { print $3 }' "$log")
   headers=$(awk '$1 == "FIGURE" && $2 == "rx_latency_headers" { print $3 }' "$log")
-  if ! grep -q "^BENCH PASS" "$log" || [ -z "$rx" ] || [ -z "$tx" ] || [ "${headers:-0}" -eq 0 ]; then
+  contended=$(awk '$1 == "FIGURE" && $2 == "rx_latency_contended" { print $3 }' "$log")
+  if ! grep -q "^BENCH PASS" "$log" || [ -z "$rx" ] || [ -z "$tx" ] || [ -z "$contended" ] \
+     || [ "${headers:-0}" -eq 0 ]; then
     echo "FAIL  $name: no verdict or no figures, see $log"
     failed=$((failed + 1))
     continue
   fi
-  printf "%-28s rx %2d cycles over %3d headers, tx %2d cycles\n" "$name" "$rx" "$headers" "$tx"
+  printf "%-28s rx %2d cycles over %3d headers (%d held back by the fabric, not timed), tx %2d cycles\n" \
+    "$name" "$rx" "$headers" "$contended" "$tx"
   rx_headers=$((rx_headers + headers))
   [ "$rx" -gt "$rx_worst" ] && rx_worst=$rx
   [ "$tx" -gt "$tx_worst" ] && tx_worst=$tx

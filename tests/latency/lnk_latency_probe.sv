@@ -15,6 +15,8 @@ module lnk_latency_probe;
   longint       pop_cycle_of [logic [95:0]];
 
   int           timed             = 0;
+  int           contended         = 0;
+  longint       last_stall_cycle  = -1;
   int           worst             = 0;
   int           histogram [32]    = '{default: 0};
   logic         previous_valid    = 1'b0;
@@ -68,15 +70,24 @@ module lnk_latency_probe;
   // Headers at the fabric port
   // ==========================================================================
 
+  // The limit holds without contention (Specification, Latency), so a header
+  // is timed only if the fabric held no header back (valid with ready low)
+  // between its first lane pop and its arrival at the port. Headers that met
+  // such a stall are counted apart.
   always @(posedge lnk_tb.core_clk) begin
     if (hdr_valid === 1'b1 && (!previous_valid || previous_transfer) && pop_cycle_of.exists(hdr)) begin
       int latency;
       latency = int'(cycle - pop_cycle_of[hdr]);
+      if (last_stall_cycle >= pop_cycle_of[hdr]) begin
+        contended++;
+      end else begin
+        timed++;
+        if (latency > worst) worst = latency;
+        histogram[latency < 31 ? latency : 31]++;
+      end
       pop_cycle_of.delete(hdr);
-      timed++;
-      if (latency > worst) worst = latency;
-      histogram[latency < 31 ? latency : 31]++;
     end
+    if (hdr_valid === 1'b1 && hdr_ready !== 1'b1) last_stall_cycle <= cycle;
     previous_valid    <= hdr_valid === 1'b1;
     previous_transfer <= hdr_valid === 1'b1 && hdr_ready === 1'b1;
   end
@@ -106,6 +117,7 @@ module lnk_latency_probe;
       if (histogram[latency] > 0) $display("probe: %2d cycles: %0d headers", latency, histogram[latency]);
     end
     $display("FIGURE rx_latency_headers %0d", timed);
+    $display("FIGURE rx_latency_contended %0d", contended);
     $display("FIGURE rx_latency_cycles %0d", worst);
   end
 
