@@ -900,8 +900,17 @@ synchronizer's first stage. Setup and hold are repaired in both modes on the
 new cells and the nets that they touch, and only the touched nets are routed
 again, with every other net's wires held. A held net whose wire lies closer
 than the spacing to a new cell, or in a routed net's markers, is routed
-again with them. Fill, GDS and the hand-off views
-follow as for the block.
+again with them. "Closer than the spacing" means edge to edge, or corner to
+corner for the 2 nm wider corner rule of M2 and M3. The router checks no
+corner spacing or end-of-line rule between a routed wire and a held one, so
+once the routed wires are written into the database its checker runs there,
+in 10 um tiles around the touched nets; each marker between a touched and a
+held net becomes an obstruction over the gap, and the touched nets are routed
+again in a fresh session. A gap whose marker comes back under its
+obstruction, or whose obstruction is in a marker that the router cannot
+clear, releases the held net instead, as do the held nets in such markers.
+The route stops after eight rounds, and fails if any marker is left. Fill,
+GDS and the hand-off views follow as for the block.
 
 The equivalence check compares the ECO's layout with the netlist that the
 ECO means to build: release 1.1's synthesized netlist with the same cones

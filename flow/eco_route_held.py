@@ -55,6 +55,8 @@ end_iteration = int(setting("ECO_HELD_END_ITERATION", setting("DETAILED_ROUTE_EN
 min_layer = setting("MIN_ROUTING_LAYER", "M2")
 max_layer = setting("MAX_ROUTING_LAYER", "M7")
 min_clock_layer = setting("MIN_CLK_ROUTING_LAYER", "M4")
+round_count = int(setting("ECO_HELD_ROUND", "1"))
+max_rounds = int(setting("ECO_HELD_ROUNDS", "8"))
 os.makedirs(work, exist_ok=True)
 if not os.path.isfile(input_file):
     error(970, f"no database {input_file}")
@@ -109,8 +111,11 @@ info(972, f"{len(touched)} touched nets")
 # A held wire is a fixed shape, and the router checks neither it nor a cell's
 # pins and obstructions against it, so a wire over a new cell is a short that
 # only LVS finds. Every held net whose wire comes closer to a cell on a
-# touched net than the layer's spacing is therefore routed with the touched
-# nets. On M2 and M3 the deck's corner rule is 2 nm wider than the spacing.
+# touched net than the layer's spacing, edge to edge, is therefore routed
+# with the touched nets. On M2 and M3 the deck's corner rule is 2 nm wider
+# than the spacing, which counts only between corners that face each other
+# diagonally (run 17b released 10 nets whose wires met the spacing exactly,
+# edge to edge, for it).
 tech_db = openroad.get_db().getTech()
 spacing = {}
 for layer in tech_db.getLayers():
@@ -192,7 +197,12 @@ def too_close(net_name, layer_name, x1, y1, x2, y2):
                     continue
                 dx = max(cx1 - x2, x1 - cx2, 0)
                 dy = max(cy1 - y2, y1 - cy2, 0)
-                if dx * dx + dy * dy < margin * margin:
+                # Facing edges keep the layer's spacing, and only corners
+                # that face each other diagonally the wider corner rule
+                if dx == 0 or dy == 0:
+                    if max(dx, dy) < spacing.get(layer_name, 0):
+                        return True
+                elif dx * dx + dy * dy < margin * margin:
                     return True
     return False
 
@@ -286,6 +296,28 @@ for net in scratch.getNets():
     net.setSpecial()
     held += 1
 info(973, f"{held} nets held as {held_shapes} special shapes, {keep_out_count} rule keep-outs")
+
+# Markers that the router cannot see: it checks neither corner spacing nor
+# end-of-line rules between a routed wire and a special one, so such markers
+# appear only once the wires are spliced into the database and checked there.
+# Each one that an earlier round found is covered here by an obstruction on
+# its layer, which the router keeps its spacing from, so that the touched
+# wire leaves the gap. The file lists layer, box in database units and the
+# held nets of the marker.
+gap_file = setting("ECO_HELD_GAPS", "")
+gaps = []
+if gap_file:
+    with open(gap_file) as stream:
+        for line in stream:
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) != 6 or tech_db.findLayer(fields[0]) is None:
+                error(982, f"unreadable gap in {gap_file}: {line.strip()}")
+            gaps.append((fields[0], *map(int, fields[1:5]), fields[5]))
+    for layer_name, x1, y1, x2, y2, _ in gaps:
+        odb.dbObstruction.create(scratch, tech_db.findLayer(layer_name), x1, y1, x2, y2)
+    info(982, f"{len(gaps)} gap obstructions from earlier rounds")
 if unrouted_held:
     print(f"[WARNING FLW-0973] eco_route_held: {len(unrouted_held)} untouched nets without wires are held "
           f"open, first {unrouted_held[0]}", flush=True)
@@ -327,9 +359,31 @@ def route(round_number, iterations):
         error(974, f"no marker count in {route_log}")
     category = scratch.findMarkerCategory("DRC")
     markers = category.getMarkerCount() if category else 0
-    info(974, f"round {round_number}: router markers per pass {' '.join(map(str, passes))}, "
+    info(974, f"round {round_count}: router markers per pass {' '.join(map(str, passes))}, "
               f"{markers} at the end, route {time.time() - route_start:.0f} s")
     return max(markers, passes[-1])
+
+
+# Markers of a report of the router or its checker: kind, nets, layer and
+# box in database units
+def read_markers(report):
+    units = scratch.getDbUnitsPerMicron()
+    found = []
+    with open(report) as stream:
+        text = stream.read()
+    for entry in text.split("violation type: ")[1:]:
+        kind = entry.split("\n")[0].strip()
+        sources = re.search(r"srcs:(.*)", entry)
+        box = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", entry)
+        if sources is None or box is None:
+            error(983, f"unparsed marker in {report}: {entry[:200]}")
+        nets = [item[4:] for item in sources.group(1).split() if item.startswith("net:")]
+        found.append((kind, nets, box.group(5), *(round(float(value) * units) for value in box.groups()[:4])))
+    return found
+
+
+def overlaps(gap, layer_name, x1, y1, x2, y2):
+    return gap[0] == layer_name and gap[1] <= x2 and x1 <= gap[3] and gap[2] <= y2 and y1 <= gap[4]
 
 
 # Held nets in the markers of a touched net, for example a wire that runs
@@ -359,32 +413,45 @@ release = setting("ECO_HELD_RELEASE", "0") == "1"
 released = [name for name in setting("ECO_HELD_RELEASED", "").split(",") if name]
 # Where release is allowed, a short first route tells whether a held wire
 # blocks a touched net: such markers stayed through 40 more passes.
-markers = route(1, min(end_iteration, 12) if release else end_iteration)
+markers = route(1, min(end_iteration, 12) if release or gaps else end_iteration)
 blocking = blockers(1) if markers else []
 if blocking:
     info(974, f"{len(blocking)} held nets in markers of touched nets: {' '.join(blocking)}")
-if blocking and release:
+
+
+# A route in a fresh session of this script, with the given held nets
+# released (their wires removed and the nets routed with the touched ones)
+# and the given gap obstructions
+def fresh_session(tag, release_names, gap_boxes, allow_release):
     fresh_db = odb.read_db(odb.dbDatabase.create(), input_file)
     fresh = fresh_db.getChip().getBlock()
-    for name in names + blocking:
+    for name in names + release_names:
         wire = fresh.findNet(name).getWire()
         if wire is not None:
             odb.dbWire.destroy(wire)
-    fresh_input = f"{work}/release_input.odb"
+    fresh_input = f"{work}/{tag}_input.odb"
     odb.write_db(fresh_db, fresh_input)
-    fresh_nets = f"{work}/release_nets.txt"
+    fresh_nets = f"{work}/{tag}_nets.txt"
     with open(fresh_nets, "w") as stream:
-        stream.write("".join(f"{name}\n" for name in names + blocking))
+        stream.write("".join(f"{name}\n" for name in names + release_names))
+    fresh_gaps = f"{work}/{tag}_gaps.txt"
+    with open(fresh_gaps, "w") as stream:
+        stream.write("".join(" ".join(map(str, box)) + "\n" for box in gap_boxes))
     environment = dict(os.environ, ECO_HELD_INPUT=fresh_input, ECO_HELD_NETS=fresh_nets,
-                       ECO_HELD_WORK=f"{work}/release", ECO_HELD_RELEASE="0",
-                       ECO_HELD_RELEASED=",".join(released + blocking),
+                       ECO_HELD_WORK=f"{work}/{tag}", ECO_HELD_RELEASE="1" if allow_release else "0",
+                       ECO_HELD_RELEASED=",".join(released + release_names), ECO_HELD_GAPS=fresh_gaps,
+                       ECO_HELD_ROUND=str(round_count + 1),
                        ECO_HELD_REFERENCE=setting("ECO_HELD_REFERENCE", input_file))
-    info(974, f"released {len(blocking)} held nets, routing again in a fresh session")
-    status = subprocess.call(["openroad", "-python", "-exit", "-no_splash",
+    status = subprocess.call(["openroad", "-python", "-exit", "-no_splash", "-threads", str(threads),
                               os.path.abspath(__file__)], env=environment)
-    if os.path.isfile(f"{work}/release/touched.txt"):
-        shutil.copy(f"{work}/release/touched.txt", f"{work}/touched.txt")
+    if os.path.isfile(f"{work}/{tag}/touched.txt"):
+        shutil.copy(f"{work}/{tag}/touched.txt", f"{work}/touched.txt")
     sys.exit(status)
+
+
+if blocking and release:
+    info(974, f"released {len(blocking)} held nets, routing again in a fresh session")
+    fresh_session("release", blocking, gaps, False)
 with open(f"{work}/touched.txt", "w") as stream:
     stream.write("".join(f"{name}\n" for name in names))
 
@@ -457,6 +524,134 @@ odb.write_db(real_db, output_file)
 info(977, f"{len(names) - len(unrouted)} wires written into {output_file}")
 
 # ============================================================================
+# Markers in the written database
+# ============================================================================
+
+# The router's checker runs on the written database, where every wire is an
+# ordinary one again, in boxes around the touched nets' wires. A marker
+# between a touched net and a held one is one that the router could not see
+# (see the gap obstructions above).
+CHECK_SCRIPT = """
+import sys
+import openroad
+tech = openroad.Tech()
+design = openroad.Design(tech)
+design.evalTclString("read_db " + sys.argv[1])
+with open(sys.argv[2]) as stream:
+    for line in stream:
+        number, box = line.split(None, 1)
+        design.evalTclString("drt::check_drc -box {" + box.strip() + "} -output_file "
+                             + sys.argv[3] + "_" + number + ".rpt -marker_name eco_check_" + number)
+print("ECO CHECK DONE")
+"""
+# The checker runs on one thread and takes about 2 GB for a tile, so the
+# tiles are shared among a few sessions
+CHECK_SESSIONS = 6
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+# Square tiles that some touched wire comes within a micron of, each grown by
+# half a micron so that a marker on a tile's edge is in one of them. One box
+# over all the touched nets took over 30 GB and ran on one thread.
+CHECK_TILE = 10
+
+
+def check_tiles(shapes, units):
+    size = CHECK_TILE * units
+    tiles = set()
+    for x1, y1, x2, y2 in shapes:
+        for column in range((x1 - units) // size, (x2 + units) // size + 1):
+            for row in range((y1 - units) // size, (y2 + units) // size + 1):
+                tiles.add((column, row))
+    return [(column * size - units // 2, row * size - units // 2, (column + 1) * size + units // 2,
+             (row + 1) * size + units // 2) for column, row in sorted(tiles)]
+
+
+def written_markers():
+    units = real.getDbUnitsPerMicron()
+    shapes = []
+    for name in names:
+        wire = real.findNet(name).getWire()
+        if wire is not None:
+            shapes += [shape[1:] for shape in pin_shapes(wire)]
+    boxes = check_tiles(shapes, units)
+    prefix = f"{work}/check_{round_count}"
+    with open(f"{work}/check.py", "w") as stream:
+        stream.write(CHECK_SCRIPT)
+    check_start = time.time()
+    sessions = []
+    count = min(CHECK_SESSIONS, threads, len(boxes))
+    for session in range(count):
+        with open(f"{prefix}_boxes_{session}.txt", "w") as stream:
+            stream.write("".join(f"{number} " + " ".join(map(str, box)) + "\n"
+                                 for number, box in enumerate(boxes) if number % count == session))
+        log = open(f"{prefix}_{session}.log", "w")
+        sessions.append((subprocess.Popen(["openroad", "-python", "-exit", "-no_splash", "-threads", "1",
+                                           f"{work}/check.py", output_file, f"{prefix}_boxes_{session}.txt",
+                                           prefix], stdout=log, stderr=subprocess.STDOUT), log, session))
+    for process, log, session in sessions:
+        status = process.wait()
+        log.close()
+        with open(f"{prefix}_{session}.log") as stream:
+            if status != 0 or "ECO CHECK DONE" not in stream.read():
+                error(983, f"the marker check of {output_file} failed, see {prefix}_{session}.log")
+    plain_touched = {plain(name) for name in names}
+    found = {}
+    for number in range(len(boxes)):
+        report = f"{prefix}_{number}.rpt"
+        if not os.path.isfile(report):
+            error(983, f"the marker check wrote no {report}")
+        for kind, nets, layer_name, x1, y1, x2, y2 in read_markers(report):
+            ours = [net for net in nets if plain(net) in plain_touched]
+            theirs = [net for net in nets if plain(net) not in plain_touched]
+            if len(nets) < 2 or not ours or not theirs:
+                continue
+            found[(layer_name, x1, y1, x2, y2)] = (kind, ours, theirs)
+    info(983, f"round {round_count}: {len(found)} markers between touched and held nets in "
+              f"{len(boxes)} tiles of {CHECK_TILE} um of the written database, check {time.time() - check_start:.0f} s")
+    for (layer_name, x1, y1, x2, y2), (kind, ours, theirs) in sorted(found.items()):
+        info(983, f"  {kind} on {layer_name} at {x1 / units:.3f} {y1 / units:.3f}: {' '.join(ours)} against "
+                  f"{' '.join(theirs)}")
+    return found
+
+
+written = {}
+if not markers and not unrouted:
+    written = written_markers()
+if written and round_count < max_rounds:
+    grow = max(1, real.getDbUnitsPerMicron() // 1000)
+    new_gaps = []
+    release_names = []
+    for (layer_name, x1, y1, x2, y2), (kind, ours, theirs) in sorted(written.items()):
+        # A gap that an obstruction already covered and that came back lies
+        # where the touched wire cannot go round it: the held net is released
+        if any(overlaps(gap, layer_name, x1, y1, x2, y2) for gap in gaps):
+            release_names += [name for name in theirs if name not in release_names]
+        else:
+            new_gaps.append((layer_name, x1 - grow, y1 - grow, x2 + grow, y2 + grow, ",".join(theirs)))
+    info(983, f"{len(new_gaps)} new gap obstructions, {len(release_names)} held nets released: "
+              f"{' '.join(release_names)}; routing again in a fresh session")
+    fresh_session(f"round{round_count + 1}", release_names, gaps + new_gaps, False)
+
+# Markers that the router could not clear in a round with gap obstructions:
+# a gap obstruction in one, for example over the only access to a touched
+# pin, is taken away again, and its held nets are released instead, with the
+# held nets in the router's markers of touched nets
+if markers and gaps and round_count < max_rounds:
+    stuck = [gap for gap in gaps if any(overlaps(gap, layer_name, x1, y1, x2, y2) for _, _, layer_name, x1, y1,
+                                        x2, y2 in read_markers(f"{work}/drc_1.rpt"))]
+    release_names = sorted({name for gap in stuck for name in gap[5].split(",")} | set(blocking))
+    if release_names:
+        info(983, f"round {round_count}: {markers} router markers, {len(stuck)} of them on gap obstructions, "
+                  f"which are taken away; {len(release_names)} held nets released: {' '.join(release_names)}; "
+                  "routing again in a fresh session")
+        fresh_session(f"round{round_count + 1}", release_names, [gap for gap in gaps if gap not in stuck],
+                      False)
+
+# ============================================================================
 # Checks on the written database
 # ============================================================================
 
@@ -472,6 +667,9 @@ if markers:
     faults.append(f"{markers} router markers left")
 if blocking:
     faults.append(f"{len(blocking)} held nets block touched ones, first {blocking[0]}")
+if written:
+    faults.append(f"{len(written)} markers between touched and held nets in the written database after "
+                  f"{round_count} rounds")
 if unrouted:
     faults.append(f"{len(unrouted)} touched nets without a wire, first {unrouted[0]}")
 if open_pins:
