@@ -434,6 +434,10 @@ def fresh_session(tag, release_names, gap_boxes, allow_release):
     fresh_nets = f"{work}/{tag}_nets.txt"
     with open(fresh_nets, "w") as stream:
         stream.write("".join(f"{name}\n" for name in names + release_names))
+    # A gap stood for a held wire: once all of its held nets are routed, it
+    # goes
+    routed_names = set(names + release_names)
+    gap_boxes = [gap for gap in gap_boxes if not set(gap[5].split(",")) <= routed_names]
     fresh_gaps = f"{work}/{tag}_gaps.txt"
     with open(fresh_gaps, "w") as stream:
         stream.write("".join(" ".join(map(str, box)) + "\n" for box in gap_boxes))
