@@ -28,7 +28,9 @@ Kamchatka-LNK Interface and the Kamchatka-LNK Link Layer Specification.
 Release 1.2 adds ECO 1 to release 1.1's routed database and is not signed
 off: its ECO database failed sign-off's equivalence, routing and DRC checks
 in runs 17 and 17b (Run 17: ECO 1 on Release 1.1's Routed Database, among
-the flow run records). Until it passes, the views of release 1.1 are the
+the flow run records), and run 18's route of the ECO left corner spacing
+markers between routed and held wires after seven rounds (Run 18: ECO 1,
+Third Attempts at Equivalence and Routing). Until it passes, the views of release 1.1 are the
 ones to integrate, with release 1.1's behaviour of the retry interval after
 a reset (section 8).
 

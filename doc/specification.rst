@@ -960,4 +960,6 @@ that follow it on the database. The allowances are derived below.
 The derivation does not allow for held nets whose wires lie over a new cell.
 Run 17b routed 18 such nets again, so its count was 121, one over the goal,
 which stands as it was set (Run 17: ECO 1 on Release 1.1's Routed Database,
-section 8).
+section 8). The marker rounds of run 18 released more held nets, and after
+seven rounds the count would have been 131 (Run 18: ECO 1, Third Attempts at
+Equivalence and Routing, section 3.3). The miss stands in the pending list.

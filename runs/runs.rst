@@ -37,6 +37,7 @@ Run   Design                       Stage         WNS (ps)  TNS (ns)  Hold (ps) O
 17    release 1.2 run, block       sign-off      +9.1      0         +4.4      0         0      15,867
 17    release 1.2 run, ECO 1       sign-off      +8.1      0         +4.4      0         13     15,869
 17b   run 17, ECO 1 at 23558b6     sign-off      +5.6      0         +4.4      0         59     15,869
+18    run 17, ECO 1 at 41b1140     ECO route     --        --        --        --        --     --
 ===== ============================ ============= ========= ========= ========= ========= ====== ==========
 
 Run 06 tried the clock tree settings and the macro clock hook and was not
@@ -152,3 +153,11 @@ Run 17b repeats run 17's ECO steps on its build at commit ``23558b6``, which
 releases held nets over new cells and corrects three checks' inputs. It
 failed sign-off on fewer checks, and its DRC count is again the deck's corner
 spacing markers.
+
+Run 18 is ``make eco1-signoff-steps`` on run 17's build at commit
+``41b1140``, the third attempt at ECO 1's routing and equivalence misses
+(``runs/18_eco1.rst``). It is not valid as a whole: an earlier make of the
+same steps was still running in the same build folder, and the route was
+killed after its seventh round. Its row carries no figure; its record keeps
+the route's rounds, in which 21 markers between routed and held wires were
+left after the seventh, and the latency check.

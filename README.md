@@ -36,9 +36,20 @@ steps on run 17's build at that commit: the LVS shorts, the frozen table and
 the two own check faults are gone, and sign-off still fails equiv (64 CRC
 registers undecided), routing and drc (corner and end-of-line spacing
 between routed and held wires) and the goal on nets routed again (121
-against 120). The receive latency check also still fails on the ECO bench.
-No single `make signoff` has yet passed at both levels. Every commit after
-`23558b6` changes only records and documents.
+against 120). Run 18 (`runs/18_eco1.rst`) made the third attempt at each:
+the equivalence check now compares the layout with release 1.1's netlist
+with the ECO's cones (`e6ea207`), which proved all 15,146 registers on run
+17b's database; the receive latency check times only uncontended headers,
+as the requirements bound it, and reads 8 cycles on the ECO bench
+(`6a30d90`); and the ECO route checks its written database with the router's
+own checker and routes again around each marker (`8fe9342`, `41b1140`),
+which did not converge: 21 markers were left after seven rounds. Run 18 is
+not valid as a whole, since two makes ran in one build folder. At commit
+`41b1140` the ECO route stage ends in its fault, so `make signoff` gives no
+ECO database there. Routing, drc and the goal on nets routed again stand in
+`signoff/pending` after three attempts each. No single `make signoff` has
+yet passed at both levels. The commits after `41b1140` change only records
+and documents.
 
 Release 1.1 is the design at commit `42f3048`: RTL frozen at `09085d5`, the
 flow last changed in `42f3048`. Its release run, run 16, is one `make
@@ -54,9 +65,9 @@ value before the link sends its first Init, a ring reset alone or both
 resets give 64 units within the delay of a `CONFIG` write, and `ring_clk`
 must run when a core reset ends with the ring node out of reset. In the
 layout it adds 38 logic cells and removes 26 gates, with every other cell
-in place, and routes 95 nets again, 21 of them untouched nets whose wires
-lay over a new cell or in a routed net's markers; every other wire and all
-414 clock rules stay as they were. The ECO stage of the block's own flow
+in place, and routed 95 nets again in run 17b, 21 of them untouched nets
+whose wires lay over a new cell or in a routed net's markers; every other
+wire and all 414 clock rules stayed as they were. The ECO stage of the block's own flow
 holds untouched nets in the same way since `d94c6dc`, where commit
 `471eb85` had taken the clock trees' rules off for its route.
 
@@ -81,12 +92,12 @@ ECO stage swaps a clock gate whose enable misses setup to its SLVT flavour
 | Detailed route | closed: 28,063 markers after the first pass, none after the seventh, 1 h 1 min on 14 threads (run 16) |
 | ECO stage | Vt swaps applied to the routed database as read, every wire kept (runs 13c, 15, 16b); runs 16 and 17 met timing at the stage and kept the routed database; since `d94c6dc` the stage routes only the touched nets with every other net held, which ECO 1 exercised (runs 17, 17b) and the block's own stage has not |
 | ECO 1 patch, bench, coverage, mutants | pass: `--only lock,design,bench,coverage,mutants` at `lnk_top_eco1`, commit `f84ca42`; a second mutant draw (seed 3) 29 of 30 |
-| ECO 1 on the routed database | open: 38 cells added, 26 removed, 95 nets routed, no untouched wire changed and 414 of 414 clock rules kept (run 17b); sign-off fails equiv, routing, drc and goals, and the receive latency own check fails (`runs/17_eco1.rst`) |
+| ECO 1 on the routed database | open: 38 cells added, 26 removed, 95 nets routed, no untouched wire changed and 414 of 414 clock rules kept (run 17b); sign-off failed equiv, routing, drc and goals there (`runs/17_eco1.rst`); equiv passes with the patched netlist on run 17b's database; the route with marker rounds left 21 markers after seven rounds and stops at `41b1140` (run 18, `runs/18_eco1.rst`); routing, drc and nets routed again in `signoff/pending` |
 | Fill, GDS, hand-off views and their read-back | closed: built by run 16, all six read-back sessions pass |
 | Integration notes | `doc/integration.rst`, figures of runs 11 and 16 |
 | Full sign-off run in both modes | block closed: runs 16 and 17, SIGNOFF PASS, and `--release` PASS in run 16; ECO level open |
 | Release 1.1 | commit `42f3048`, run 16 (`runs/16_release.rst`) |
-| Release 1.2 | not signed off; candidate commit `23558b6`, runs 17 and 17b |
+| Release 1.2 | not signed off; runs 17, 17b and 18 at commits `4adc583`, `23558b6` and `41b1140` |
 
 ## Targets and results
 
@@ -131,51 +142,55 @@ about 8,500 hold buffers in run 10.
 
 The ECO level `lnk_top_eco1` is held to the same limits and to its own
 goals. Its figures below come from run 17b, `make eco1-signoff-steps` at
-commit `23558b6` on run 17's build, with sign-off's extracted parasitics;
+commit `23558b6` on run 17's build, with sign-off's extracted parasitics,
+except the rows that name run 18 or its record;
 `runs/signoff.csv` holds its sign-off figures beside the block's.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Sign-off | SIGNOFF PASS | **FAIL**: 25 passed; equiv, routing, drc and goals failed | run 17b |
 | Equivalence with the patched synthesis | proved | 64 of 15,146 registers undecided, all in the CRC units | runs 17, 17b |
+| Equivalence with release 1.1's netlist and the ECO's cones (`files.synth` since `e6ea207`) | proved | 15,146 of 15,146 registers, on run 17b's database with `--only equiv` | `runs/18_eco1.rst`, section 2 |
 | Netlist against the patched RTL (rtl), gate simulation | pass | pass, 7 of 7 and 24 of 24 | run 17b |
 | Setup and hold slack, both modes, extracted | 0 | +5.6 ps (func, slow), +4.4 ps (fast) | run 17b |
-| Routing rules | no marker | 0 shorts, 88 corner spacing markers on M2 and M3, 4 end-of-line markers on M4 | run 17b |
-| DRC deck | no class beyond a stock block's | 59 corner spacing markers (M2.S.6, M3.S.6) on 64 of 320 windows | run 17b |
+| Routing rules | no marker | 0 shorts, 88 corner spacing markers on M2 and M3, 4 end-of-line markers on M4; pending | run 17b |
+| DRC deck | no class beyond a stock block's | 59 corner spacing markers (M2.S.6, M3.S.6) on 64 of 320 windows; pending | run 17b |
 | LVS | clean | pass (9 shorts in run 17) | run 17b |
 | Frozen: pins, pin order, outline, placement, clock tree | unchanged but the listed cells | pass | run 17b |
-| Cells added, cells removed, nets routed again | 280, 213, 120 | 38, 26, **121** | run 17b |
+| Cells added, cells removed, nets routed again | 280, 213, 120 | 38, 26, **121**; pending | run 17b |
 | Untouched nets with changed wires, clock rules kept | 0, 414 of 414 | 0, 414 of 414 | `scripts/wire_compare.py`, run 17b |
 | Scan shift, floorplan check, four-state | every chain, 8 of 8, every output | 16 of 16, 8 of 8, 15 of 15 | run 17b |
-| Receive and transmit latency, ECO bench | 8 and 10 cycles | **9** and 8 | `make check-latency`, runs 17, 17b |
+| Receive and transmit latency, ECO bench | 8 and 10 cycles without contention | 8 over 1,438 uncontended headers, and 8 | `make check-latency`, run 18 (9 in runs 17 and 17b, contended headers timed) |
 | SLVT share, clocks, Gray buses, PHY receive | as the block | pass; `core_clk` 331.5 ps and 71.2 ps at the slow corner | run 17b |
 
 ## Open items
 
-- ECO 1 is not signed off (`runs/17_eco1.rst`). The equivalence check
-  leaves 64 CRC registers undecided, because the patched synthesis
-  restructured the unchanged CRC units against the database's, after two
-  attempts (patience 3 and 12); the next is a patched netlist as
-  `files.synth`. The route keeps the spacing from a held wire but not the
-  corner and end-of-line rules, which leaves 92 routing markers and 59 deck
-  markers between routed and held wires, after two attempts (releasing the
-  held nets over new cells, and obstructions around held shapes, which was
-  stopped at 2,731 markers); the next is to check the spliced database with
-  the router's own checker and release the nets that it names. The 18 held
-  nets released over the new scan flops put the nets routed again at 121
-  against the goal of 120, whose derivation did not allow for them. None of
-  these stands in `signoff/pending` yet.
+- ECO 1 is not signed off (`runs/17_eco1.rst`, `runs/18_eco1.rst`). The
+  router holds no corner spacing or end-of-line rule between its own wires
+  and held ones: its checker finds such markers on the written database
+  and none with the held nets special. Three attempts have not cleared them:
+  releasing the held nets beside new cells (run 17b: 92 routing and 59 deck
+  markers), obstructions around held shapes (a trial stopped at 2,731
+  router markers), and gap obstructions and releases from the written
+  database's markers (run 18: 76, 34 and then 21 markers after seven
+  rounds, every one on a released net). Each released net brings the same
+  blindness to its own neighbours. At commit `41b1140` the ECO route stage
+  ends in its fault after its eighth round unless no marker is left, so
+  `make signoff` there gives no ECO database. The goal on nets routed again
+  (120) is missed by the same releases: 121 in run 17b, and 131 after run
+  18's seventh round. Routing, drc and that goal stand in
+  `signoff/pending`. The equivalence check passed on run 17b's database
+  with the patched netlist, but not yet in a full sign-off run.
 - The router reads its own clock wires back from the database against
   their non-default rules, because its reader skips each path's rule and
   holds every tapered shape near a pin to the rule's doubled spacing
   (`runs/17_eco1.rst`, section 5.1, from the router's public source). The
   ECO route therefore holds every untouched net as fixed shapes, and releases
   a held net only when it lies over a new cell or in a routed net's markers.
-- The receive latency check reads 9 cycles on the ECO bench, whose `latency`
-  entry also runs two ECO scenarios with random fabric back-pressure. The
-  headers over 8 cycles waited in the receive header queue while
-  `fab_rx_hdr_ready` was low, and release 1.1's RTL gives the same figures
-  on that bench; the check still times them.
+- The receive latency check times only headers that met no stall at
+  `fab_rx_hdr` on their way, as the requirements bound latency without
+  contention; on the ECO bench about one header in five is left out (322 of
+  1,760), on release 1.1's bench none.
 - The bench's own behavioural model of the port (`make bench-selftest`)
   passes 11 of its 12 runs: `lane_reset` fails because the model takes flits
   within 400 cycles of a lane reset whose release met a marker, where the
@@ -243,11 +258,15 @@ and the case `tests/cases/icg_scan_enable_held.sh`, with `signoff run
 signoff/lnk_top.toml --only lock,design,bench,coverage,mutants` beside them
 on 6 threads in a folder of its own, followed there by the ECO level's patched
 synthesis and `signoff run signoff/lnk_top_eco1.toml --only
-lock,design,bench`. On a clean clone of commit `23558b6` with an empty home
-folder, `.ci/run` ended with 5 passed and 0 failed in 11 min 12 s (672 s),
-beside the end of run 17b's own checks. The clone had no lock folder beside
-it, so the lock check was not applicable there. The commits after `23558b6`
-change only records and documents. The aim is 20 minutes.
+lock,design,bench`. On a clean clone of commit `8fe9342` with an empty home
+folder, `.ci/run` ended with 5 passed and 0 failed in 12 min 29 s (749 s),
+beside run 18. The clone had no lock folder beside it, so the lock check was
+not applicable there. Commit `41b1140` changes only the ECO route script,
+which CI does not run, and the commits after it only records and documents.
+The aim is 20 minutes. The ECO scripts' own cases run by hand on a build:
+`tests/cases/wire_compare_changed_net.sh` and
+`tests/cases/eco_netlist_swapped_sinks.sh` (the patched netlist refused when
+two changed registers swap cones).
 
 | Command | What it does |
 | --- | --- |
