@@ -48,8 +48,8 @@ not valid as a whole, since two makes ran in one build folder. At commit
 `41b1140` the ECO route stage ends in its fault, so `make signoff` gives no
 ECO database there. Routing, drc and the goal on nets routed again stand in
 `signoff/pending` after three attempts each. No single `make signoff` has
-yet passed at both levels. The commits after `41b1140` change only records
-and documents.
+yet passed at both levels. The commits after `41b1140` change only records,
+documents and the pending list.
 
 Release 1.1 is the design at commit `42f3048`: RTL frozen at `09085d5`, the
 flow last changed in `42f3048`. Its release run, run 16, is one `make
@@ -258,12 +258,11 @@ and the case `tests/cases/icg_scan_enable_held.sh`, with `signoff run
 signoff/lnk_top.toml --only lock,design,bench,coverage,mutants` beside them
 on 6 threads in a folder of its own, followed there by the ECO level's patched
 synthesis and `signoff run signoff/lnk_top_eco1.toml --only
-lock,design,bench`. On a clean clone of commit `8fe9342` with an empty home
-folder, `.ci/run` ended with 5 passed and 0 failed in 12 min 29 s (749 s),
-beside run 18. The clone had no lock folder beside it, so the lock check was
-not applicable there. Commit `41b1140` changes only the ECO route script,
-which CI does not run, and the commits after it only records and documents.
-The aim is 20 minutes. The ECO scripts' own cases run by hand on a build:
+lock,design,bench`. On a clean clone of commit `397e74e` with an empty home
+folder, `.ci/run` ended with 5 passed and 0 failed in 11 min 8 s (668 s).
+The clone had no lock folder beside it, so the lock check was not applicable
+there. The commits after `397e74e` change only this README. The aim is 20
+minutes. The ECO scripts' own cases run by hand on a build:
 `tests/cases/wire_compare_changed_net.sh` and
 `tests/cases/eco_netlist_swapped_sinks.sh` (the patched netlist refused when
 two changed registers swap cones).
