@@ -167,6 +167,14 @@ nets routed again   the goal as derived (run 17: 103 with LVS    run 17: 103, bu
 receive latency     closed by timing only uncontended headers    8 cycles on the ECO bench
 =================== ============================================ ==========================================
 
+After run 18, a scratch route of run 18's placed ECO database with every
+untouched net but the 414 clock nets left as ordinary routed wires, from a
+copy of the route script that only counted the changed nets, gave 12,213
+router markers in its first pass and 11,100 in its second, and stopped there
+with DRT-1231 (pins of untouched flops without an access point) after 828 s.
+Holding the untouched nets as ordinary wires is therefore no way forward as
+it stands. The copy is not committed.
+
 The routing, drc and nets-routed misses have had three attempts each and
 stand in ``signoff/pending`` with these figures and causes. The ECO level is
 not signed off, no ``make signoff`` on a clean clone has passed at both
