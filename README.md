@@ -261,7 +261,8 @@ synthesis and `signoff run signoff/lnk_top_eco1.toml --only
 lock,design,bench`. On a clean clone of commit `397e74e` with an empty home
 folder, `.ci/run` ended with 5 passed and 0 failed in 11 min 8 s (668 s).
 The clone had no lock folder beside it, so the lock check was not applicable
-there. The commits after `397e74e` change only this README. The aim is 20
+there. The commits after `397e74e` change only this README and the run 18
+record. The aim is 20
 minutes. The ECO scripts' own cases run by hand on a build:
 `tests/cases/wire_compare_changed_net.sh` and
 `tests/cases/eco_netlist_swapped_sinks.sh` (the patched netlist refused when
