@@ -238,6 +238,16 @@ touched = set(names)
 # as well, which the router would check at default spacing only. Each one is
 # therefore covered by an obstruction wider by the rule's extra spacing, so
 # that a new wire keeps the rule's spacing from it.
+#
+# The router reads a special wire of shape type NONE as a segment along the
+# box with ends extended by half its width, so that a held wire looked half
+# a width longer at each end than it is. A touched wire whose end lay
+# diagonally within that half width of a held wire's end then seemed to run
+# beside it at the plain spacing, and the corner rule's marker only showed
+# in the written database (Run 19, section 3). Held wires therefore take the
+# shape type COREWIRE, whose ends the router reads as truncated, so that
+# each held box is read exactly as drawn.
+HELD_SHAPE = "COREWIRE"
 keep_outs = {}
 
 
@@ -275,7 +285,7 @@ for net in scratch.getNets():
                 x, y = shape.point.x(), shape.point.y()
                 if box.isVia():
                     via = box.getTechVia() or box.getVia()
-                    odb.dbSBox.create(swire, via, x, y, "NONE")
+                    odb.dbSBox.create(swire, via, x, y, HELD_SHAPE)
                     if rule is not None and path.rule is not None:
                         for via_box in via.getBoxes():
                             layer = via_box.getTechLayer()
@@ -283,7 +293,8 @@ for net in scratch.getNets():
                                 keep_out_count += keep_out(net, layer.getName(), (x + via_box.xMin(), y + via_box.yMin(),
                                                       x + via_box.xMax(), y + via_box.yMax()), rule)
                 else:
-                    odb.dbSBox.create(swire, shape.layer, box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+                    odb.dbSBox.create(swire, shape.layer, box.xMin(), box.yMin(), box.xMax(), box.yMax(),
+                                      HELD_SHAPE)
                     if rule is not None and path.rule is not None:
                         keep_out_count += keep_out(net, shape.layer.getName(),
                                               (box.xMin(), box.yMin(), box.xMax(), box.yMax()), rule)
@@ -297,10 +308,9 @@ for net in scratch.getNets():
     held += 1
 info(973, f"{held} nets held as {held_shapes} special shapes, {keep_out_count} rule keep-outs")
 
-# Markers that the router cannot see: it checks neither corner spacing nor
-# end-of-line rules between a routed wire and a special one, so such markers
-# appear only once the wires are spliced into the database and checked there.
-# Each one that an earlier round found is covered here by an obstruction on
+# Markers that the router did not see appear only once the wires are spliced
+# into the database and checked there (see the check of the written database
+# below). Each one that an earlier round found is covered here by an obstruction on
 # its layer, which the router keeps its spacing from, so that the touched
 # wire leaves the gap. The file lists layer, box in database units and the
 # held nets of the marker.
