@@ -30,8 +30,11 @@ off: its ECO database failed sign-off's equivalence, routing and DRC checks
 in runs 17 and 17b (Run 17: ECO 1 on Release 1.1's Routed Database, among
 the flow run records), and run 18's route of the ECO left corner spacing
 markers between routed and held wires after seven rounds (Run 18: ECO 1,
-Third Attempts at Equivalence and Routing). Until it passes, the views of release 1.1 are the
-ones to integrate, with release 1.1's behaviour of the retry interval after
+Third Attempts at Equivalence and Routing). Run 19 traced those markers to
+how the route held the untouched wires and changed it, but its ECO route
+had not been signed off when its session ended (Run 19: ECO 1, the Held
+Wires' Ends). Until it passes, the views of release 1.1 are the ones to
+integrate, with release 1.1's behaviour of the retry interval after
 a reset (section 8).
 
 2 Outline and pins

@@ -901,12 +901,18 @@ new cells and the nets that they touch, and only the touched nets are routed
 again, with every other net's wires held. A held net whose wire lies closer
 than the spacing to a new cell, or in a routed net's markers, is routed
 again with them. "Closer than the spacing" means edge to edge, or corner to
-corner for the 2 nm wider corner rule of M2 and M3. The router checks no
-corner spacing or end-of-line rule between a routed wire and a held one, so
-once the routed wires are written into the database its checker runs there,
-in 10 um tiles around the touched nets; each marker between a touched and a
-held net becomes an obstruction over the gap, and the touched nets are routed
-again in a fresh session. A gap whose marker comes back under its
+corner for the 2 nm wider corner rule of M2 and M3. Each held wire shape
+is drawn as a special box of shape type ``COREWIRE``, which the router reads
+exactly as drawn and holds its corner and end-of-line rules against; boxes of
+type ``NONE``, used up to commit ``2f9744d``, are read with their ends
+extended by half the width, which hid corner misses from the router (Run 19:
+ECO 1, the Held Wires' Ends, section 3.1). Once the routed wires are written
+into the database the router's checker runs there as a backstop, in 10 um
+tiles around the touched nets; each marker between a touched and a held net
+becomes an obstruction over the gap, and the touched nets are routed again
+in a fresh session. That checker also reports corner markers where the drawn
+boxes hold no pair of corners closer than the rule, in the block's own
+routed database too (run 19, section 3.2), so its count is not the deck's. A gap whose marker comes back under its
 obstruction, or whose obstruction is in a marker that the router cannot
 clear, releases the held net instead, as do the held nets in such markers.
 The route stops after eight rounds, and fails if any marker is left. Fill,

@@ -138,7 +138,10 @@ proc ::eco_unrouted {} {
 # The router read the clock trees' wires from the database against their
 # non-default rules as 1,898 spacing markers that its own route had not left,
 # and with the rules taken off it routed untouched clock nets again at default
-# spacing. Holding every other net as fixed shapes keeps their wires and rules
+# spacing. It routes a rule net's pin access tapered, at the default spacing,
+# and writes those paths without the rule, but its reader skips a path's rule
+# and judges every segment of the net at the rule's spacing (Run 17: ECO 1 on
+# Release 1.1's Routed Database, section 5.1). Holding every other net as fixed shapes keeps their wires and rules
 # exactly as they were; a held signal net that stays in the touched nets'
 # markers after a short first route is released and routed with them, and the
 # comparison after the route fails on any other changed wire (runs/17_eco1.rst).

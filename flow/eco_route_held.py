@@ -244,9 +244,9 @@ touched = set(names)
 # a width longer at each end than it is. A touched wire whose end lay
 # diagonally within that half width of a held wire's end then seemed to run
 # beside it at the plain spacing, and the corner rule's marker only showed
-# in the written database (Run 19, section 3). Held wires therefore take the
-# shape type COREWIRE, whose ends the router reads as truncated, so that
-# each held box is read exactly as drawn.
+# in the written database (Run 19: ECO 1, the Held Wires' Ends, section
+# 3.1). Held wires therefore take the shape type COREWIRE, whose ends the
+# router reads as truncated, so that each held box is read exactly as drawn.
 HELD_SHAPE = "COREWIRE"
 keep_outs = {}
 

@@ -38,6 +38,8 @@ Run   Design                       Stage         WNS (ps)  TNS (ns)  Hold (ps) O
 17    release 1.2 run, ECO 1       sign-off      +8.1      0         +4.4      0         13     15,869
 17b   run 17, ECO 1 at 23558b6     sign-off      +5.6      0         +4.4      0         59     15,869
 18    run 17, ECO 1 at 41b1140     ECO route     --        --        --        --        --     --
+19    clean clone 2f9744d, block   route, GDS    --        --        --        --        0      --
+19    run 19 routed, ECO f321e33   ECO route     --        --        --        --        --     --
 ===== ============================ ============= ========= ========= ========= ========= ====== ==========
 
 Run 06 tried the clock tree settings and the macro clock hook and was not
@@ -161,3 +163,12 @@ same steps was still running in the same build folder, and the route was
 killed after its seventh round. Its row carries no figure; its record keeps
 the route's rounds, in which 21 markers between routed and held wires were
 left after the seventh, and the latency check.
+
+Run 19 is ``make signoff`` on a clean clone of commit ``2f9744d`` on a new
+machine, which rebuilt release 1.1's routed database (its DRC count is the
+router's after its last pass), and the ECO route of commit ``f321e33`` on a
+copy of that database (``runs/19_eco1.rst``). The session ended before the
+clone's later steps and the ECO's sign-off, so neither row has timing
+figures; the record keeps the routed passes, two probes of how the router
+reads a database, and the ECO route's rounds.
+

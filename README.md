@@ -46,10 +46,20 @@ own checker and routes again around each marker (`8fe9342`, `41b1140`),
 which did not converge: 21 markers were left after seven rounds. Run 18 is
 not valid as a whole, since two makes ran in one build folder. At commit
 `41b1140` the ECO route stage ends in its fault, so `make signoff` gives no
-ECO database there. Routing, drc and the goal on nets routed again stand in
-`signoff/pending` after three attempts each. No single `make signoff` has
-yet passed at both levels. The commits after `41b1140` change only records,
-documents and the pending list.
+ECO database there. Run 19 (`runs/19_eco1.rst`), on a new machine, rebuilt release 1.1
+from a clean clone of `2f9744d`, which gave **SIGNOFF PASS** with 28 checks
+and run 16's figures again, and found the cause of the
+corner markers: the route held each untouched wire as special boxes of shape
+type `NONE`, which the router reads with their ends extended by half the
+width, so that it saw touched wires beside held ones where the deck sees
+corners closer than the rule (`scripts/held_wire_probe.py`). Commit
+`f321e33` holds them as `COREWIRE` boxes, read as drawn; on a copy of run
+19's release 1.1 database its route's second round wrote 12 markers into
+the database where run 18's wrote 76, and none of its nine corner markers
+has, in the drawn boxes, two corners closer than the rule. That route had
+not ended when the session ended, and no sign-off of the ECO level has run
+since run 17b. Routing, drc and the goal on nets routed again stand in
+`signoff/pending`. No single `make signoff` has yet passed at both levels.
 
 Release 1.1 is the design at commit `42f3048`: RTL frozen at `09085d5`, the
 flow last changed in `42f3048`. Its release run, run 16, is one `make
@@ -92,12 +102,12 @@ ECO stage swaps a clock gate whose enable misses setup to its SLVT flavour
 | Detailed route | closed: 28,063 markers after the first pass, none after the seventh, 1 h 1 min on 14 threads (run 16) |
 | ECO stage | Vt swaps applied to the routed database as read, every wire kept (runs 13c, 15, 16b); runs 16 and 17 met timing at the stage and kept the routed database; since `d94c6dc` the stage routes only the touched nets with every other net held, which ECO 1 exercised (runs 17, 17b) and the block's own stage has not |
 | ECO 1 patch, bench, coverage, mutants | pass: `--only lock,design,bench,coverage,mutants` at `lnk_top_eco1`, commit `f84ca42`; a second mutant draw (seed 3) 29 of 30 |
-| ECO 1 on the routed database | open: 38 cells added, 26 removed, 95 nets routed, no untouched wire changed and 414 of 414 clock rules kept (run 17b); sign-off failed equiv, routing, drc and goals there (`runs/17_eco1.rst`); equiv passes with the patched netlist on run 17b's database; the route with marker rounds left 21 markers after seven rounds and stops at `41b1140` (run 18, `runs/18_eco1.rst`); routing, drc and nets routed again in `signoff/pending` |
+| ECO 1 on the routed database | open: 38 cells added, 26 removed, 95 nets routed, no untouched wire changed and 414 of 414 clock rules kept (run 17b); sign-off failed equiv, routing, drc and goals there (`runs/17_eco1.rst`); equiv passes with the patched netlist on run 17b's database; the route with marker rounds left 21 markers after seven rounds and stops at `41b1140` (run 18, `runs/18_eco1.rst`); with held wires read as drawn (`f321e33`) 12 written markers after the second round, route not ended (run 19, `runs/19_eco1.rst`); routing, drc and nets routed again in `signoff/pending` |
 | Fill, GDS, hand-off views and their read-back | closed: built by run 16, all six read-back sessions pass |
 | Integration notes | `doc/integration.rst`, figures of runs 11 and 16 |
 | Full sign-off run in both modes | block closed: runs 16 and 17, SIGNOFF PASS, and `--release` PASS in run 16; ECO level open |
 | Release 1.1 | commit `42f3048`, run 16 (`runs/16_release.rst`) |
-| Release 1.2 | not signed off; runs 17, 17b and 18 at commits `4adc583`, `23558b6` and `41b1140` |
+| Release 1.2 | not signed off; runs 17, 17b, 18 and 19 at commits `4adc583`, `23558b6`, `41b1140` and `f321e33` |
 
 ## Targets and results
 
@@ -165,20 +175,28 @@ except the rows that name run 18 or its record;
 
 ## Open items
 
-- ECO 1 is not signed off (`runs/17_eco1.rst`, `runs/18_eco1.rst`). The
-  router holds no corner spacing or end-of-line rule between its own wires
-  and held ones: its checker finds such markers on the written database
-  and none with the held nets special. Three attempts have not cleared them:
+- ECO 1 is not signed off (`runs/17_eco1.rst`, `runs/18_eco1.rst`,
+  `runs/19_eco1.rst`). Up to commit `2f9744d` the route held untouched
+  wires as special boxes of shape type `NONE`, which the router reads half
+  a width longer at each end, so it could not see corner misses against
+  them; run 18's reading that the router holds no such rule against a held
+  wire was wrong. Commit `f321e33` holds them as `COREWIRE` boxes; its route
+  is not yet through a sign-off run. The router's stand-alone checker, which
+  the route runs on the written database, also reports corner markers that
+  the drawn boxes do not hold, six in a 30 um box of release 1.1's own
+  routed database, so its count is not the deck's. Three earlier attempts:
   releasing the held nets beside new cells (run 17b: 92 routing and 59 deck
   markers), obstructions around held shapes (a trial stopped at 2,731
   router markers), and gap obstructions and releases from the written
   database's markers (run 18: 76, 34 and then 21 markers after seven
-  rounds, every one on a released net). Each released net brings the same
-  blindness to its own neighbours. At commit `41b1140` the ECO route stage
-  ends in its fault after its eighth round unless no marker is left, so
-  `make signoff` there gives no ECO database. The goal on nets routed again
-  (120) is missed by the same releases: 121 in run 17b, and 131 after run
-  18's seventh round. Routing, drc and that goal stand in
+  rounds, every one on a released net, whose own held neighbours the
+  router read the same way). The ECO route stage still ends in its fault
+  after its eighth round unless the checker leaves no marker between a
+  touched and a held net, phantom ones included, so a `make signoff` may
+  still give no ECO database. The goal on nets routed again (120) is missed
+  by the releases: 121 in run 17b, and 131 after run 18's seventh round;
+  run 19's second round stood at 92 routed and 26 removed nets (118).
+  Routing, drc and that goal stand in
   `signoff/pending`. The equivalence check passed on run 17b's database
   with the patched netlist, but not yet in a full sign-off run.
 - The router reads its own clock wires back from the database against
