@@ -35,7 +35,8 @@ PLACE_HOOKS     = flow/pins.tcl flow/scan_stitch.tcl flow/fanout.tcl
 CTS_HOOKS       = flow/pre_cts.tcl flow/macro_clocks.tcl flow/post_cts.tcl flow/scan_stitch.tcl \
                   flow/clock_leaves.tcl
 GRT_HOOKS       = flow/grt_layers.tcl flow/fanout.tcl
-ECO_HOOKS       = flow/eco.tcl flow/eco_swaps.tcl flow/eco_route_held.py scripts/wire_compare.py
+ECO_HOOKS       = flow/eco.tcl flow/eco_swaps.tcl flow/eco_route_held.py scripts/wire_compare.py \
+                  scripts/corner_marker_geometry.py
 FINAL_HOOKS     = flow/final_rc.tcl flow/final_report.tcl flow/macro_hold.tcl
 
 .PHONY: FORCE all synth floorplan global-place place cts grt route final gds views views-build power-sources signoff signoff-steps ci-flow ci clean-flow

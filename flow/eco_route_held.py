@@ -19,6 +19,7 @@ import odb
 import openroad
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+import corner_marker_geometry  # noqa: E402
 import wire_compare  # noqa: E402
 
 start = time.time()
@@ -626,9 +627,30 @@ def written_markers():
             found[(layer_name, x1, y1, x2, y2)] = (kind, ours, theirs)
     info(983, f"round {round_count}: {len(found)} markers between touched and held nets in "
               f"{len(boxes)} tiles of {CHECK_TILE} um of the written database, check {time.time() - check_start:.0f} s")
+    # The checker also gives corner spacing markers where the drawn boxes
+    # hold no two convex corners closer than the rule: six of them between
+    # untouched nets in 30 um of release 1.1's own routed database, which
+    # sign-off's deck passed (Run 19: ECO 1, the Held Wires' Ends, section
+    # 4). Such a marker is listed and not counted, and the deck judges the
+    # written database; a corner marker whose boxes do hold such a pair
+    # counts, as does every other kind.
+    by_plain = {}
     for (layer_name, x1, y1, x2, y2), (kind, ours, theirs) in sorted(found.items()):
+        counted = True
+        if kind == "Corner Spacing" and len(ours) == 1 and len(theirs) == 1 and \
+                layer_name in corner_marker_geometry.RULE_NM:
+            if not by_plain:
+                by_plain.update((plain(net.getName()), net) for net in real.getNets())
+            nets = [by_plain.get(plain(ours[0])), by_plain.get(plain(theirs[0]))]
+            if None in nets:
+                error(983, f"marker nets {ours[0]} and {theirs[0]} not both in {output_file}")
+            counted = bool(corner_marker_geometry.corner_pairs(real, layer_name, (x1 + x2) // 2, (y1 + y2) // 2,
+                                                               *nets))
         info(983, f"  {kind} on {layer_name} at {x1 / units:.3f} {y1 / units:.3f}: {' '.join(ours)} against "
-                  f"{' '.join(theirs)}")
+                  f"{' '.join(theirs)}{'' if counted else ', no corner pair in the drawn boxes, not counted'}")
+        if not counted:
+            del found[(layer_name, x1, y1, x2, y2)]
+    info(983, f"round {round_count}: {len(found)} markers counted")
     return found
 
 

@@ -132,3 +132,4 @@ check-faults: $(LATENCY_BENCH)
 	  env CORNER=fast DELAY_LIMIT_PS=$(GRAY_DELAY_LIMIT_PS) SKEW_LIMIT_PS=2 \
 	  REPORT_FILE=$(FAULT_DIR)/gray_low_skew.rpt $(GRAY_REPORT),MISS)
 	tests/cases/wire_compare_changed_net.sh $(CHECK_ODB)
+	tests/cases/corner_marker_pair.sh $(CHECK_ODB)

@@ -14,57 +14,118 @@
 # rule (LEF58_CORNERSPACING CONVEXCORNER: the larger gap under 20 nm on M2
 # and M3, 40 nm on M4 to M7), with both facing corners convex corners of
 # their net's metal there. It prints REAL with the first such pair, or
-# "no corner pair" where the drawn boxes hold no such pair. It judges the
-# LEF rule as written, not the sign-off deck.
+# "no corner pair" where the drawn boxes hold no such pair, and exits with 1
+# if any marker is REAL. It judges the LEF rule as written, not the sign-off
+# deck. The ECO route (flow/eco_route_held.py) imports corner_pairs from it.
 
 import sys
 
 import odb
 
-db = odb.read_db(odb.dbDatabase.create(), sys.argv[1]); block = db.getChip().getBlock()
-u = block.getDbUnitsPerMicron()
-RULE = {"M2": 20, "M3": 20, "M4": 40, "M5": 40, "M6": 40, "M7": 40}
-def boxes(net, layer):
-    out = []
-    if net.getWire() is None: return out
-    it = odb.dbWirePathItr(); it.begin(net.getWire()); p = odb.dbWirePath()
-    while it.getNextPath(p):
-        s = odb.dbWirePathShape()
-        while it.getNextShape(s):
-            b = s.shape
-            if b.isVia():
-                v = b.getTechVia() or b.getVia()
-                for vb in v.getBoxes():
-                    if vb.getTechLayer() and vb.getTechLayer().getName() == layer:
-                        out.append((s.point.x()+vb.xMin(), s.point.y()+vb.yMin(), s.point.x()+vb.xMax(), s.point.y()+vb.yMax()))
-            elif s.layer.getName() == layer:
-                out.append((b.xMin(), b.yMin(), b.xMax(), b.yMax()))
-    # pins of the net's cells on the layer count as its metal too
-    for it2 in net.getITerms():
-        for lay, bx in it2.getGeometries():
-            if lay.getName() == layer:
-                out.append((bx.xMin(), bx.yMin(), bx.xMax(), bx.yMax()))
-    return out
-def inside(pt, bs):
-    return any(b[0] < pt[0] < b[2] and b[1] < pt[1] < b[3] for b in bs)
-def convex(px, py, sx, sy, bs):
-    # corner at (px,py) of a shape lying toward (sx,sy) quadrant; convex if only that quadrant is covered
-    quads = [(dx, dy) for dx in (-1, 1) for dy in (-1, 1) if inside((px + dx * 0.5, py + dy * 0.5), bs)]
-    return quads == [(sx, sy)]
-for line in open(sys.argv[2]):
-    layer, x, y, a, b = line.split()
-    X, Y = round(float(x) * u), round(float(y) * u)
-    A = [bx for bx in boxes(block.findNet(a), layer) if bx[0] <= X + 300 and bx[2] >= X - 300 and bx[1] <= Y + 300 and bx[3] >= Y - 300]
-    B = [bx for bx in boxes(block.findNet(b), layer) if bx[0] <= X + 300 and bx[2] >= X - 300 and bx[1] <= Y + 300 and bx[3] >= Y - 300]
-    real = []
-    for ba in A:
-        for bb in B:
-            dx = max(bb[0] - ba[2], ba[0] - bb[2]); dy = max(bb[1] - ba[3], ba[1] - bb[3])
-            if dx <= 0 or dy <= 0 or max(dx, dy) >= RULE[layer]: continue
-            # facing corners
-            ax = ba[2] if bb[0] >= ba[2] else ba[0]; ay = ba[3] if bb[1] >= ba[3] else ba[1]
-            bxp = bb[0] if bb[0] >= ba[2] else bb[2]; byp = bb[1] if bb[1] >= ba[3] else bb[3]
-            sxa = -1 if ax == ba[2] else 1; sya = -1 if ay == ba[3] else 1
-            if convex(ax, ay, sxa, sya, A) and convex(bxp, byp, -sxa, -sya, B):
-                real.append((dx, dy, ba, bb))
-    print(layer, x, y, a, b, "REAL" if real else "no corner pair", real[:1])
+# Corner rule of each routing layer in nm, from the technology LEF's
+# LEF58_CORNERSPACING
+RULE_NM = {"M2": 20, "M3": 20, "M4": 40, "M5": 40, "M6": 40, "M7": 40}
+RADIUS_NM = 300
+
+
+def net_boxes(net, layer_name):
+    """Wire, via and pin boxes of a net on one layer, in database units."""
+    found = []
+    if net.getWire() is not None:
+        paths = odb.dbWirePathItr()
+        paths.begin(net.getWire())
+        path = odb.dbWirePath()
+        while paths.getNextPath(path):
+            shape = odb.dbWirePathShape()
+            while paths.getNextShape(shape):
+                box = shape.shape
+                if box.isVia():
+                    via = box.getTechVia() or box.getVia()
+                    x, y = shape.point.x(), shape.point.y()
+                    for via_box in via.getBoxes():
+                        layer = via_box.getTechLayer()
+                        if layer is not None and layer.getName() == layer_name:
+                            found.append((x + via_box.xMin(), y + via_box.yMin(),
+                                          x + via_box.xMax(), y + via_box.yMax()))
+                elif shape.layer.getName() == layer_name:
+                    found.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    # The pins of the net's cells on the layer count as its metal too
+    for pin in net.getITerms():
+        for layer, box in pin.getGeometries():
+            if layer.getName() == layer_name:
+                found.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return found
+
+
+def _inside(x, y, boxes):
+    return any(box[0] < x < box[2] and box[1] < y < box[3] for box in boxes)
+
+
+def _convex(x, y, side_x, side_y, boxes):
+    # A corner at (x, y) of metal lying toward (side_x, side_y) is convex if
+    # only that quadrant next to it is covered by the net's metal
+    quadrants = [(dx, dy) for dx in (-1, 1) for dy in (-1, 1) if _inside(x + dx * 0.5, y + dy * 0.5, boxes)]
+    return quadrants == [(side_x, side_y)]
+
+
+def corner_pairs(block, layer_name, x, y, net_a, net_b):
+    """Pairs of boxes of net_a and net_b near (x, y), in database units, whose
+    facing convex corners are diagonally closer than the layer's corner rule:
+    a list of (dx, dy, box_a, box_b)."""
+    nm = block.getDbUnitsPerMicron() // 1000
+    rule = RULE_NM[layer_name] * nm
+    radius = RADIUS_NM * nm
+
+    def near(net):
+        return [box for box in net_boxes(net, layer_name)
+                if box[0] <= x + radius and box[2] >= x - radius and box[1] <= y + radius and box[3] >= y - radius]
+
+    boxes_a, boxes_b = near(net_a), near(net_b)
+    pairs = []
+    for box_a in boxes_a:
+        for box_b in boxes_b:
+            dx = max(box_b[0] - box_a[2], box_a[0] - box_b[2])
+            dy = max(box_b[1] - box_a[3], box_a[1] - box_b[3])
+            if dx <= 0 or dy <= 0 or max(dx, dy) >= rule:
+                continue
+            right = box_b[0] >= box_a[2]
+            above = box_b[1] >= box_a[3]
+            corner_ax = box_a[2] if right else box_a[0]
+            corner_ay = box_a[3] if above else box_a[1]
+            corner_bx = box_b[0] if right else box_b[2]
+            corner_by = box_b[1] if above else box_b[3]
+            side_x = -1 if right else 1
+            side_y = -1 if above else 1
+            if _convex(corner_ax, corner_ay, side_x, side_y, boxes_a) and \
+                    _convex(corner_bx, corner_by, -side_x, -side_y, boxes_b):
+                pairs.append((dx, dy, box_a, box_b))
+    return pairs
+
+
+def main():
+    if len(sys.argv) != 3:
+        print("usage: corner_marker_geometry.py DATABASE MARKERS")
+        sys.exit(2)
+    block = odb.read_db(odb.dbDatabase.create(), sys.argv[1]).getChip().getBlock()
+    units = block.getDbUnitsPerMicron()
+    real_count = 0
+    with open(sys.argv[2]) as stream:
+        lines = [line.split() for line in stream if line.strip()]
+    for fields in lines:
+        if len(fields) != 5 or fields[0] not in RULE_NM:
+            print(f"FAIL  unreadable marker line: {' '.join(fields)}")
+            sys.exit(2)
+        layer_name, x, y, name_a, name_b = fields
+        nets = [block.findNet(name) for name in (name_a, name_b)]
+        if None in nets:
+            print(f"FAIL  no net {name_a if nets[0] is None else name_b} in {sys.argv[1]}")
+            sys.exit(2)
+        pairs = corner_pairs(block, layer_name, round(float(x) * units), round(float(y) * units), *nets)
+        real_count += bool(pairs)
+        print(layer_name, x, y, name_a, name_b, "REAL" if pairs else "no corner pair", pairs[:1])
+    print(f"{real_count} of {len(lines)} markers hold a corner pair closer than the rule")
+    sys.exit(1 if real_count else 0)
+
+
+if __name__ == "__main__":
+    main()

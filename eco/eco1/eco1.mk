@@ -63,7 +63,8 @@ eco1-synth: $(ECO1_NETLIST)
 # ECO on the routed database
 # ============================================================================
 
-INPUTS_eco1 = flow/eco_cones.py flow/eco1_apply.tcl flow/eco_route_held.py scripts/wire_compare.py
+INPUTS_eco1 = flow/eco_cones.py flow/eco1_apply.tcl flow/eco_route_held.py scripts/wire_compare.py \
+              scripts/corner_marker_geometry.py
 
 # Cones of the changed registers, from the two netlists
 $(ECO1_RESULTS)/5_eco1_patch.json: $(RESULTS)/6_final.odb $(ECO1_NETLIST) $(STAMPS)/eco1.sum
