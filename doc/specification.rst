@@ -912,7 +912,12 @@ tiles around the touched nets; each marker between a touched and a held net
 becomes an obstruction over the gap, and the touched nets are routed again
 in a fresh session. That checker also reports corner markers where the drawn
 boxes hold no pair of corners closer than the rule, in the block's own
-routed database too (run 19, section 3.2), so its count is not the deck's. A gap whose marker comes back under its
+routed database too (Run 19: ECO 1, the Held Wires' Ends, section 3.2), so
+its count is not the deck's. Since commit ``942b9a2`` a corner spacing
+marker counts only where the drawn wire, via and pin boxes of its two nets
+hold two facing convex corners diagonally closer than the layer's corner
+rule (``scripts/corner_marker_geometry.py``); the others are listed in the
+route's log and left to the deck, and every other kind of marker counts. A gap whose marker comes back under its
 obstruction, or whose obstruction is in a marker that the router cannot
 clear, releases the held net instead, as do the held nets in such markers.
 The route stops after eight rounds, and fails if any marker is left. Fill,

@@ -220,6 +220,9 @@ for net in scratch.getNets():
         shape = odb.dbWirePathShape()
         while not found and paths.getNextShape(shape):
             found = any(too_close(net.getName(), *box) for box in shape_boxes(shape))
+    if not found:
+        found = any(too_close(net.getName(), layer.getName(), *box)
+                    for layer, *box in wire_compare.patch_boxes(net.getWire()))
     if found:
         close.append(net.getName())
 info(981, f"{len(close)} held nets closer to those cells than the spacing, routed with them: "
@@ -267,6 +270,7 @@ def keep_out(net, layer_name, box, rule):
 
 held = 0
 held_shapes = 0
+held_patches = 0
 unrouted_held = []
 keep_out_count = 0
 for net in scratch.getNets():
@@ -300,6 +304,12 @@ for net in scratch.getNets():
                         keep_out_count += keep_out(net, shape.layer.getName(),
                                               (box.xMin(), box.yMin(), box.xMax(), box.yMax()), rule)
                 held_shapes += 1
+        # The router's patches, which the path iterator leaves out, are held
+        # as well (Run 20: ECO 1 and the Router's Patches, section 3)
+        for layer, x1, y1, x2, y2 in wire_compare.patch_boxes(wire):
+            odb.dbSBox.create(swire, layer, x1, y1, x2, y2, HELD_SHAPE)
+            held_shapes += 1
+            held_patches += 1
         odb.dbWire.destroy(wire)
     elif routable(net):
         unrouted_held.append(net.getName())
@@ -307,7 +317,8 @@ for net in scratch.getNets():
         net.setNonDefaultRule(None)
     net.setSpecial()
     held += 1
-info(973, f"{held} nets held as {held_shapes} special shapes, {keep_out_count} rule keep-outs")
+info(973, f"{held} nets held as {held_shapes} special shapes, {held_patches} of them patches, "
+          f"{keep_out_count} rule keep-outs")
 
 # Markers that the router did not see appear only once the wires are spliced
 # into the database and checked there (see the check of the written database
@@ -498,6 +509,7 @@ def pin_shapes(wire):
             else:
                 layers = (shape.layer.getName(),)
             shapes.append((layers, box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    shapes += [((layer.getName(),), x1, y1, x2, y2) for layer, x1, y1, x2, y2 in wire_compare.patch_boxes(wire)]
     return shapes
 
 
@@ -628,12 +640,13 @@ def written_markers():
     info(983, f"round {round_count}: {len(found)} markers between touched and held nets in "
               f"{len(boxes)} tiles of {CHECK_TILE} um of the written database, check {time.time() - check_start:.0f} s")
     # The checker also gives corner spacing markers where the drawn boxes
-    # hold no two convex corners closer than the rule: six of them between
-    # untouched nets in 30 um of release 1.1's own routed database, which
-    # sign-off's deck passed (Run 19: ECO 1, the Held Wires' Ends, section
-    # 4). Such a marker is listed and not counted, and the deck judges the
-    # written database; a corner marker whose boxes do hold such a pair
-    # counts, as does every other kind.
+    # hold no two convex corners closer than the rule, the router's patches
+    # counted: six of them between untouched nets in 30 um of release 1.1's
+    # own routed database (Run 19: ECO 1, the Held Wires' Ends, section 3.2;
+    # Run 20: ECO 1 and the Router's Patches, section 3). Such a marker is
+    # listed and not counted, and the deck judges the written database; a
+    # corner marker whose boxes do hold such a pair counts, as does every
+    # other kind.
     by_plain = {}
     for (layer_name, x1, y1, x2, y2), (kind, ours, theirs) in sorted(found.items()):
         counted = True

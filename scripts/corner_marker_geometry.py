@@ -8,7 +8,7 @@
 # Run as
 #   openroad -python -exit -no_splash scripts/corner_marker_geometry.py DATABASE MARKERS
 # where each line of MARKERS is: layer, x and y in microns, and two net names.
-# For each marker it takes both nets' wire, via and pin boxes on the layer
+# For each marker it takes both nets' wire, via, patch and pin boxes on the layer
 # within 0.3 um of the point, and looks for two boxes, one of each net, that
 # lie diagonally apart (a gap in x and in y) closer than the layer's corner
 # rule (LEF58_CORNERSPACING CONVEXCORNER: the larger gap under 20 nm on M2
@@ -18,9 +18,13 @@
 # if any marker is REAL. It judges the LEF rule as written, not the sign-off
 # deck. The ECO route (flow/eco_route_held.py) imports corner_pairs from it.
 
+import os
 import sys
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import wire_compare  # noqa: E402
 
 # Corner rule of each routing layer in nm, from the technology LEF's
 # LEF58_CORNERSPACING
@@ -49,6 +53,9 @@ def net_boxes(net, layer_name):
                                           x + via_box.xMax(), y + via_box.yMax()))
                 elif shape.layer.getName() == layer_name:
                     found.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        # The router's patches are metal of the net as well
+        found += [tuple(box) for layer, *box in wire_compare.patch_boxes(net.getWire())
+                  if layer.getName() == layer_name]
     # The pins of the net's cells on the layer count as its metal too
     for pin in net.getITerms():
         for layer, box in pin.getGeometries():

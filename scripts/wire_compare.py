@@ -42,7 +42,55 @@ def wire_shapes(wire):
                 via = via.getName() if via else "?"
             shapes.append((shape.layer.getName(), box.xMin(), box.yMin(),
                            box.xMax(), box.yMax(), via, rule))
+    shapes += [(layer.getName(), x1, y1, x2, y2, "", "patch") for layer, x1, y1, x2, y2 in patch_boxes(wire)]
     return shapes
+
+
+# The router writes small patches (min-area and notch fills) as RECT steps of
+# a wire, each a box relative to the path's last point on the path's current
+# layer. Neither dbWirePathItr nor dbWire.getShape gives them, and the Python
+# decoder cannot read their offsets, so the offsets are read from the
+# opcode stream (a RECT opcode with three OPERAND opcodes after it) and
+# placed at the decoder's point and layer. 120,568 such patches lie on
+# 44,734 nets of release 1.1's routed database.
+WOP_MASK, WOP_OPERAND, WOP_RECT = 0x1F, 11, 14
+
+
+def patch_boxes(wire):
+    offsets = []
+    for index in range(wire.length()):
+        if wire.getOpcode(index) & WOP_MASK == WOP_RECT:
+            if [wire.getOpcode(index + step) & WOP_MASK for step in (1, 2, 3)] != [WOP_OPERAND] * 3:
+                fail(f"unreadable patch in the wire of {wire.getNet().getName()}", 2)
+            offsets.append(tuple(wire.getData(index + step) for step in range(4)))
+    if not offsets:
+        return []
+    decoder_class = odb.dbWireDecoder
+    decoder = decoder_class()
+    decoder.begin(wire)
+    boxes = []
+    layer = point = None
+    opcode = decoder.next()
+    while opcode != decoder_class.END_DECODE:
+        if opcode in (decoder_class.PATH, decoder_class.JUNCTION, decoder_class.SHORT, decoder_class.VWIRE):
+            layer = decoder.getLayer()
+        elif opcode == decoder_class.POINT:
+            point = decoder.getPoint()[:2]
+        elif opcode == decoder_class.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif opcode in (decoder_class.TECH_VIA, decoder_class.VIA):
+            via = decoder.getTechVia() if opcode == decoder_class.TECH_VIA else decoder.getVia()
+            bottom, top = via.getBottomLayer(), via.getTopLayer()
+            layer = top if bottom.getName() == layer.getName() else bottom
+        elif opcode == decoder_class.RECT:
+            if len(boxes) == len(offsets) or layer is None or point is None:
+                fail(f"unreadable patch in the wire of {wire.getNet().getName()}", 2)
+            x1, y1, x2, y2 = offsets[len(boxes)]
+            boxes.append((layer, point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2))
+        opcode = decoder.next()
+    if len(boxes) != len(offsets):
+        fail(f"{len(offsets)} patches in the wire of {wire.getNet().getName()}, {len(boxes)} placed", 2)
+    return boxes
 
 
 def special_shapes(net):
