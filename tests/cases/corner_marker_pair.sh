@@ -11,9 +11,12 @@
 # lower left corner lies 10 nm right of and 10 nm above the first wire's
 # upper right corner, under M2's corner rule of 20 nm; in the second it lies
 # 26 nm right and 18 nm above, the gap of the ECO route's phantom markers
-# (Run 19: ECO 1, the Held Wires' Ends). The script must print REAL and exit
-# with 1 on the first, and print "no corner pair" and exit with 0 on the
-# second.
+# (Run 19: ECO 1, the Held Wires' Ends). A third copy draws the second pair
+# again with an 18 nm router patch (a RECT step of the wire) on the left end
+# of the second wire, which brings its metal to 8 nm right of the corner, as
+# the held patches of Run 20: ECO 1 and the Router's Patches did. The script
+# must print REAL and exit with 1 on the first and the third, and print "no
+# corner pair" and exit with 0 on the second.
 set -euo pipefail
 source_odb=$(realpath "$1")
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -30,7 +33,7 @@ sys.path.insert(0, os.environ["CASE_SCRIPTS"])
 import corner_marker_geometry  # noqa: E402
 
 folder = os.environ["CASE_DIR"]
-for tag, gap_x, gap_y in (("real", 10, 10), ("none", 26, 18)):
+for tag, gap_x, gap_y, patch in (("real", 10, 10, 0), ("none", 26, 18, 0), ("patch", 26, 18, 18)):
     db = odb.read_db(odb.dbDatabase.create(), os.environ["CASE_SOURCE"])
     block = db.getChip().getBlock()
     layer = db.getTech().findLayer("M2")
@@ -53,13 +56,17 @@ for tag, gap_x, gap_y in (("real", 10, 10), ("none", 26, 18)):
         if len(chosen) == 2:
             break
 
-    def draw(net, x1, x2, y):
+    # A wire from x2 to x1, with a patch of the given length beyond its left
+    # end, given relative to its last point as the router writes one
+    def draw(net, x1, x2, y, patch_length=0):
         wire = odb.dbWire.create(net)
         encoder = odb.dbWireEncoder()
         encoder.begin(wire)
         encoder.newPath(layer, "ROUTED")
-        encoder.addPoint(x1, y)
         encoder.addPoint(x2, y)
+        encoder.addPoint(x1, y)
+        if patch_length:
+            encoder.addRect(-half - patch_length, -half, -half, half)
         encoder.end()
 
     length = 200 * nm
@@ -67,13 +74,13 @@ for tag, gap_x, gap_y in (("real", 10, 10), ("none", 26, 18)):
     # The first wire's box ends half a width beyond its points
     corner_x, corner_y = x0 + length + half, y0 + half
     left, bottom = corner_x + gap_x * nm, corner_y + gap_y * nm
-    draw(chosen[1], left + half, left + half + length, bottom + half)
+    draw(chosen[1], left + half, left + half + length, bottom + half, patch * nm)
     boxes = [[box for box in corner_marker_geometry.net_boxes(net, "M2")
               if box[0] < x0 + 1000 * nm and box[2] > x0 - 1000 * nm
               and box[1] < y0 + 1000 * nm and box[3] > y0 - 1000 * nm] for net in chosen]
-    if len(boxes[0]) != 1 or len(boxes[1]) != 1:
+    if len(boxes[0]) != 1 or len(boxes[1]) != (2 if patch else 1):
         raise SystemExit(f"case: drawn nets hold {len(boxes[0])} and {len(boxes[1])} M2 boxes near the "
-                         "drawing, not one each")
+                         "drawing, not one and one with each patch")
     odb.write_db(db, f"{folder}/{tag}.odb")
     units = block.getDbUnitsPerMicron()
     with open(f"{folder}/{tag}.txt", "w") as stream:
@@ -102,4 +109,5 @@ run() {
 }
 run real 1 "REAL"
 run none 0 "no corner pair"
+run patch 1 "REAL"
 exit $failed
