@@ -906,7 +906,14 @@ is drawn as a special box of shape type ``COREWIRE``, which the router reads
 exactly as drawn and holds its corner and end-of-line rules against; boxes of
 type ``NONE``, used up to commit ``2f9744d``, are read with their ends
 extended by half the width, which hid corner misses from the router (Run 19:
-ECO 1, the Held Wires' Ends, section 3.1). Once the routed wires are written
+ECO 1, the Held Wires' Ends, section 3.1). A held wire's patches, the small
+boxes that the router adds to a wire for minimum area and notches and writes
+as RECT steps, are held as ``COREWIRE`` boxes too: the path iterator leaves
+them out, so up to commit ``942b9a2`` the router did not see them, and a
+touched wire came 8 to 17 nm diagonally from a held patch's corner, which
+the deck flags (Run 20: ECO 1 and the Router's Patches, section 3).
+``scripts/wire_compare.py`` reads the patches (``patch_boxes``), and every
+comparison and check of the ECO route counts them. Once the routed wires are written
 into the database the router's checker runs there as a backstop, in 10 um
 tiles around the touched nets; each marker between a touched and a held net
 becomes an obstruction over the gap, and the touched nets are routed again
@@ -914,9 +921,10 @@ in a fresh session. That checker also reports corner markers where the drawn
 boxes hold no pair of corners closer than the rule, in the block's own
 routed database too (Run 19: ECO 1, the Held Wires' Ends, section 3.2), so
 its count is not the deck's. Since commit ``942b9a2`` a corner spacing
-marker counts only where the drawn wire, via and pin boxes of its two nets
-hold two facing convex corners diagonally closer than the layer's corner
-rule (``scripts/corner_marker_geometry.py``); the others are listed in the
+marker counts only where the drawn wire, via, patch and pin boxes of its two
+nets hold two facing convex corners diagonally closer than the layer's
+corner rule (``scripts/corner_marker_geometry.py``, which counts patches
+since commit ``61599c7``); the others are listed in the
 route's log and left to the deck, and every other kind of marker counts. A gap whose marker comes back under its
 obstruction, or whose obstruction is in a marker that the router cannot
 clear, releases the held net instead, as do the held nets in such markers.

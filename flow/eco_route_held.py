@@ -10,7 +10,6 @@
 
 import os
 import re
-import shutil
 import subprocess
 import sys
 import time
@@ -58,6 +57,9 @@ max_layer = setting("MAX_ROUTING_LAYER", "M7")
 min_clock_layer = setting("MIN_CLK_ROUTING_LAYER", "M4")
 round_count = int(setting("ECO_HELD_ROUND", "1"))
 max_rounds = int(setting("ECO_HELD_ROUNDS", "8"))
+# The touched nets of the last round go to the first round's folder too,
+# where the ECO's later steps read them
+touched_file = setting("ECO_HELD_TOUCHED", f"{work}/touched.txt")
 os.makedirs(work, exist_ok=True)
 if not os.path.isfile(input_file):
     error(970, f"no database {input_file}")
@@ -468,18 +470,23 @@ def fresh_session(tag, release_names, gap_boxes, allow_release):
                        ECO_HELD_RELEASED=",".join(released + release_names), ECO_HELD_GAPS=fresh_gaps,
                        ECO_HELD_ROUND=str(round_count + 1),
                        ECO_HELD_REFERENCE=setting("ECO_HELD_REFERENCE", input_file))
-    status = subprocess.call(["openroad", "-python", "-exit", "-no_splash", "-threads", str(threads),
-                              os.path.abspath(__file__)], env=environment)
-    if os.path.isfile(f"{work}/{tag}/touched.txt"):
-        shutil.copy(f"{work}/{tag}/touched.txt", f"{work}/touched.txt")
-    sys.exit(status)
+    # The fresh session replaces this process, whose two databases and
+    # router held about 15 GB: run 20's first route kept them while its
+    # fresh session ran and was ended by the kernel for lack of memory
+    # (Run 20: ECO 1 and the Router's Patches, section 4)
+    environment["ECO_HELD_TOUCHED"] = touched_file
+    sys.stdout.flush()
+    sys.stderr.flush()
+    os.execvpe("openroad", ["openroad", "-python", "-exit", "-no_splash", "-threads", str(threads),
+                            os.path.abspath(__file__)], environment)
 
 
 if blocking and release:
     info(974, f"released {len(blocking)} held nets, routing again in a fresh session")
     fresh_session("release", blocking, gaps, False)
-with open(f"{work}/touched.txt", "w") as stream:
-    stream.write("".join(f"{name}\n" for name in names))
+for path in sorted({f"{work}/touched.txt", touched_file}):
+    with open(path, "w") as stream:
+        stream.write("".join(f"{name}\n" for name in names))
 
 # ============================================================================
 # Checks in the scratch session
