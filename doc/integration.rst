@@ -25,17 +25,16 @@ routed database with sign-off's extracted parasitics. Each figure
 is marked with its run. The function, ports and registers are those of the
 Kamchatka-LNK Interface and the Kamchatka-LNK Link Layer Specification.
 
-Release 1.2 adds ECO 1 to release 1.1's routed database and is not signed
-off: its ECO database failed sign-off's equivalence, routing and DRC checks
-in runs 17 and 17b (Run 17: ECO 1 on Release 1.1's Routed Database, among
-the flow run records), and run 18's route of the ECO left corner spacing
-markers between routed and held wires after seven rounds (Run 18: ECO 1,
-Third Attempts at Equivalence and Routing). Run 19 traced those markers to
-how the route held the untouched wires and changed it, but its ECO route
-had not been signed off when its session ended (Run 19: ECO 1, the Held
-Wires' Ends). Until it passes, the views of release 1.1 are the ones to
-integrate, with release 1.1's behaviour of the retry interval after
-a reset (section 8).
+Release 1.2 adds ECO 1 to release 1.1's routed database and is not yet
+declared. In run 20 its ECO database passed sign-off with 29 checks and
+every own check, with the same outline, pins, placement of every other cell
+and clock tree as release 1.1, 92 nets routed again and every other wire
+unchanged (Run 20: ECO 1 and the Router's Patches, among the flow run
+records); that run is not yet one ``make signoff`` from a clean checkout.
+Until release 1.2 is declared, the views of release 1.1 are the ones to
+integrate, with release 1.1's behaviour of the retry interval after a reset
+(section 8). The ECO's views were built and their six read-back sessions
+passed in run 20; they were not compared with release 1.1's.
 
 2 Outline and pins
 ==================

@@ -40,6 +40,8 @@ Run   Design                       Stage         WNS (ps)  TNS (ns)  Hold (ps) O
 18    run 17, ECO 1 at 41b1140     ECO route     --        --        --        --        --     --
 19    clean clone 2f9744d, block   route, GDS    --        --        --        --        0      --
 19    run 19 routed, ECO f321e33   ECO route     --        --        --        --        --     --
+20    run 19 clone, block 942b9a2  sign-off      +9.1      0         +4.4      0         0      15,867
+20    run 19 clone, ECO 1 61599c7  sign-off      +8.2      0         +4.4      0         0      15,869
 ===== ============================ ============= ========= ========= ========= ========= ====== ==========
 
 Run 06 tried the clock tree settings and the macro clock hook and was not
@@ -172,3 +174,9 @@ clone's later steps and the ECO's sign-off, so neither row has timing
 figures; the record keeps the routed passes, two probes of how the router
 reads a database, and the ECO route's rounds.
 
+Run 20 continues run 19's clone (``runs/20_eco1.rst``). Its first row is
+release 1.1's block at commit ``942b9a2``, rebuilt from the ECO stage to the
+same database and signed off again, then through ``--release``. Its second
+is ECO 1, routed at commit ``61599c7`` with the held nets' patches held,
+which passed sign-off with 29 checks; its DRC count is the deck's on its
+64 sampled windows. Neither row comes from one clean ``make signoff``.

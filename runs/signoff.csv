@@ -27,7 +27,7 @@ lnk_top_eco1,hold_slack_ns,0.004376
 lnk_top_eco1,max_delays_ns,1.7
 lnk_top_eco1,period_ns,1
 lnk_top_eco1,power_mw,114.289
-lnk_top_eco1,setup_slack_ns,0.0056
-lnk_top_eco1,synth_cells,65465
+lnk_top_eco1,setup_slack_ns,0.008225
+lnk_top_eco1,synth_cells,65278
 lnk_top_eco1,timed_endpoints,63968
-lnk_top_eco1,wire_length_um,529941
+lnk_top_eco1,wire_length_um,529947

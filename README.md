@@ -25,41 +25,30 @@ follow `CONFIG` after a reset of either domain (`doc/interface.rst`, section
 5.4; `doc/specification.rst`, section 14). It is made as an ECO on release
 1.1's routed database: the RTL and bench changes are a patch in `eco/eco1/`,
 and the ECO level `lnk_top_eco1` has its own sign-off configuration.
-**Release 1.2 is not signed off.** Its first release run, run 17, was one
-`make signoff` on a clean clone of commit `4adc583` beside the lock
-(`runs/17_eco1.rst`). It rebuilt release 1.1's block exactly as run 16 did,
-and the block gave **SIGNOFF PASS** again with 28 checks passed, the lock
-check among them, and every own check passed. The ECO level failed
-sign-off's equiv, frozen, routing, drc and lvs checks and three own checks.
-Commit `23558b6` fixes four of these causes, and run 17b repeated the ECO
-steps on run 17's build at that commit: the LVS shorts, the frozen table and
-the two own check faults are gone, and sign-off still fails equiv (64 CRC
-registers undecided), routing and drc (corner and end-of-line spacing
-between routed and held wires) and the goal on nets routed again (121
-against 120). Run 18 (`runs/18_eco1.rst`) made the third attempt at each:
-the equivalence check now compares the layout with release 1.1's netlist
-with the ECO's cones (`e6ea207`), which proved all 15,146 registers on run
-17b's database; the receive latency check times only uncontended headers,
-as the requirements bound it, and reads 8 cycles on the ECO bench
-(`6a30d90`); and the ECO route checks its written database with the router's
-own checker and routes again around each marker (`8fe9342`, `41b1140`),
-which did not converge: 21 markers were left after seven rounds. Run 18 is
-not valid as a whole, since two makes ran in one build folder. At commit
-`41b1140` the ECO route stage ends in its fault, so `make signoff` gives no
-ECO database there. Run 19 (`runs/19_eco1.rst`), on a new machine, rebuilt release 1.1
-from a clean clone of `2f9744d`, which gave **SIGNOFF PASS** with 28 checks
-and run 16's figures again, and found the cause of the
-corner markers: the route held each untouched wire as special boxes of shape
-type `NONE`, which the router reads with their ends extended by half the
-width, so that it saw touched wires beside held ones where the deck sees
-corners closer than the rule (`scripts/held_wire_probe.py`). Commit
-`f321e33` holds them as `COREWIRE` boxes, read as drawn; on a copy of run
-19's release 1.1 database its route's second round wrote 12 markers into
-the database where run 18's wrote 76, and none of its nine corner markers
-has, in the drawn boxes, two corners closer than the rule. That route had
-not ended when the session ended, and no sign-off of the ECO level has run
-since run 17b. Routing, drc and the goal on nets routed again stand in
-`signoff/pending`. No single `make signoff` has yet passed at both levels.
+**Both levels give SIGNOFF PASS in run 20** (`runs/20_eco1.rst`), on the
+machine of run 19: release 1.1's block at commit `942b9a2` with 28 checks,
+and `--release` with 29; the ECO level, routed at commit `61599c7`, with 29
+checks, every own check on both databases passing.
+`signoff run signoff/lnk_top_eco1.toml --release` on the same build gave SIGNOFF PASS with 30 checks. **Release 1.2 is not yet declared**: run 20 is no single
+`make signoff` from a clean checkout. Its build started empty at `2f9744d`
+(run 19), the block was rebuilt from its ECO stage at `942b9a2`, the ECO
+route's first session was ended by the kernel for lack of memory after its
+second session had passed (so the last two commands of that step were done
+by hand), and the ECO level's pending rows were removed by hand before its
+sign-off, as the commit after the run removes them. Commit `8205956`, which
+makes the route's second session replace the first process, has not run.
+
+The last cause of ECO 1's routing and deck misses was the router's patches:
+the small boxes that it adds to a wire for minimum area and notches, stored
+as RECT steps, which OpenDB's path iterator leaves out. The ECO route held
+every untouched wire but not its patches, so the router saw neither them
+nor its corner rule against them, and routed wires 8 to 17 nm diagonally
+from three held patches, which the deck flags (M2.S.6). Commit `61599c7`
+holds them (`scripts/wire_compare.py`, `patch_boxes`: 120,568 patches on
+44,734 nets of release 1.1). Runs 17 to 19 found and fixed the earlier
+causes: held nets over new cells (run 17b), held wires read half a width
+longer at each end (run 19, `f321e33`), and the equivalence check's netlist
+(run 18, `e6ea207`).
 
 Release 1.1 is the design at commit `42f3048`: RTL frozen at `09085d5`, the
 flow last changed in `42f3048`. Its release run, run 16, is one `make
@@ -67,7 +56,7 @@ signoff` on a clean clone of that commit (`runs/16_release.rst`), which gave
 **SIGNOFF PASS** with 27 checks passed and every own check passed, and
 `signoff run signoff/lnk_top.toml --release` then gave **SIGNOFF PASS**
 with 28 checks. The block's figures below come from run 16 and were
-repeated by run 17; the ECO level's come from runs 17 and 17b.
+repeated by runs 17 and 20; the ECO level's come from run 20.
 
 Release 1.2 changes, for the block's users, the retry interval after a reset
 of one domain (interface, section 5.4): a core reset alone takes the written
@@ -75,9 +64,9 @@ value before the link sends its first Init, a ring reset alone or both
 resets give 64 units within the delay of a `CONFIG` write, and `ring_clk`
 must run when a core reset ends with the ring node out of reset. In the
 layout it adds 38 logic cells and removes 26 gates, with every other cell
-in place, and routed 95 nets again in run 17b, 21 of them untouched nets
-whose wires lay over a new cell or in a routed net's markers; every other
-wire and all 414 clock rules stayed as they were. The ECO stage of the block's own flow
+in place, and routed 92 nets again in run 20, 18 of them untouched nets
+whose wires lay near a new cell or in a routed net's markers; every other
+wire, patches included, and all 414 clock rules stayed as they were. The ECO stage of the block's own flow
 holds untouched nets in the same way since `d94c6dc`, where commit
 `471eb85` had taken the clock trees' rules off for its route.
 
@@ -102,12 +91,12 @@ ECO stage swaps a clock gate whose enable misses setup to its SLVT flavour
 | Detailed route | closed: 28,063 markers after the first pass, none after the seventh, 1 h 1 min on 14 threads (run 16) |
 | ECO stage | Vt swaps applied to the routed database as read, every wire kept (runs 13c, 15, 16b); runs 16 and 17 met timing at the stage and kept the routed database; since `d94c6dc` the stage routes only the touched nets with every other net held, which ECO 1 exercised (runs 17, 17b) and the block's own stage has not |
 | ECO 1 patch, bench, coverage, mutants | pass: `--only lock,design,bench,coverage,mutants` at `lnk_top_eco1`, commit `f84ca42`; a second mutant draw (seed 3) 29 of 30 |
-| ECO 1 on the routed database | open: 38 cells added, 26 removed, 95 nets routed, no untouched wire changed and 414 of 414 clock rules kept (run 17b); sign-off failed equiv, routing, drc and goals there (`runs/17_eco1.rst`); equiv passes with the patched netlist on run 17b's database; the route with marker rounds left 21 markers after seven rounds and stops at `41b1140` (run 18, `runs/18_eco1.rst`); with held wires read as drawn (`f321e33`) 12 written markers after the second round, route not ended (run 19, `runs/19_eco1.rst`); routing, drc and nets routed again in `signoff/pending` |
+| ECO 1 on the routed database | SIGNOFF PASS, 29 checks, and every own check (run 20, `runs/20_eco1.rst`): 38 cells added, 26 removed, 92 nets routed again (118 with the removed ones, goal 120), no untouched wire or patch changed, 414 of 414 clock rules kept; not yet from one clean `make signoff` |
 | Fill, GDS, hand-off views and their read-back | closed: built by run 16, all six read-back sessions pass |
 | Integration notes | `doc/integration.rst`, figures of runs 11 and 16 |
-| Full sign-off run in both modes | block closed: runs 16 and 17, SIGNOFF PASS, and `--release` PASS in run 16; ECO level open |
+| Full sign-off run in both modes | block closed: runs 16, 17 and 20, SIGNOFF PASS, and `--release` PASS in runs 16 and 20; ECO level SIGNOFF PASS in run 20 and `--release` PASS with 30 checks |
 | Release 1.1 | commit `42f3048`, run 16 (`runs/16_release.rst`) |
-| Release 1.2 | not signed off; runs 17, 17b, 18 and 19 at commits `4adc583`, `23558b6`, `41b1140` and `f321e33` |
+| Release 1.2 | not declared: both levels pass in run 20 (commits `942b9a2` and `61599c7`), but not from one clean `make signoff`; earlier runs 17, 17b, 18 and 19 |
 
 ## Targets and results
 
@@ -151,54 +140,46 @@ buffers from the tree stage and 83 from global routing, against 11,760 um2, 63.2
 about 8,500 hold buffers in run 10.
 
 The ECO level `lnk_top_eco1` is held to the same limits and to its own
-goals. Its figures below come from run 17b, `make eco1-signoff-steps` at
-commit `23558b6` on run 17's build, with sign-off's extracted parasitics,
-except the rows that name run 18 or its record;
-`runs/signoff.csv` holds its sign-off figures beside the block's.
+goals. Its figures below come from run 20: the ECO routed at commit
+`61599c7` on run 19's clone, `signoff run signoff/lnk_top_eco1.toml
+--record` and the own checks on its database with sign-off's extracted
+parasitics; `runs/signoff.csv` holds its sign-off figures beside the
+block's.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | **FAIL**: 25 passed; equiv, routing, drc and goals failed | run 17b |
-| Equivalence with the patched synthesis | proved | 64 of 15,146 registers undecided, all in the CRC units | runs 17, 17b |
-| Equivalence with release 1.1's netlist and the ECO's cones (`files.synth` since `e6ea207`) | proved | 15,146 of 15,146 registers, on run 17b's database with `--only equiv` | `runs/18_eco1.rst`, section 2 |
-| Netlist against the patched RTL (rtl), gate simulation | pass | pass, 7 of 7 and 24 of 24 | run 17b |
-| Setup and hold slack, both modes, extracted | 0 | +5.6 ps (func, slow), +4.4 ps (fast) | run 17b |
-| Routing rules | no marker | 0 shorts, 88 corner spacing markers on M2 and M3, 4 end-of-line markers on M4; pending | run 17b |
-| DRC deck | no class beyond a stock block's | 59 corner spacing markers (M2.S.6, M3.S.6) on 64 of 320 windows; pending | run 17b |
-| LVS | clean | pass (9 shorts in run 17) | run 17b |
-| Frozen: pins, pin order, outline, placement, clock tree | unchanged but the listed cells | pass | run 17b |
-| Cells added, cells removed, nets routed again | 280, 213, 120 | 38, 26, **121**; pending | run 17b |
-| Untouched nets with changed wires, clock rules kept | 0, 414 of 414 | 0, 414 of 414 | `scripts/wire_compare.py`, run 17b |
-| Scan shift, floorplan check, four-state | every chain, 8 of 8, every output | 16 of 16, 8 of 8, 15 of 15 | run 17b |
-| Receive and transmit latency, ECO bench | 8 and 10 cycles without contention | 8 over 1,438 uncontended headers, and 8 | `make check-latency`, run 18 (9 in runs 17 and 17b, contended headers timed) |
-| SLVT share, clocks, Gray buses, PHY receive | as the block | pass; `core_clk` 331.5 ps and 71.2 ps at the slow corner | run 17b |
+| Sign-off | SIGNOFF PASS | **PASS**, 29 checks, the lock check among them | run 20 |
+| Sign-off with the release bars | SIGNOFF PASS | **PASS**, 30 checks | run 20 |
+| Equivalence with release 1.1's netlist and the ECO's cones (`files.synth`) | proved | pass | run 20 |
+| Netlist against the patched RTL (rtl), gate simulation | pass | pass, 7 of 7 and 24 of 24 | run 20 |
+| Setup and hold slack, both modes, extracted | 0 | +8.2 ps (func, slow), +4.4 ps (fast) | run 20 |
+| Routing rules, DRC deck, LVS | clean | pass; deck on 64 of 320 windows | run 20 |
+| Frozen: pins, pin order, outline, placement, clock tree | unchanged but the listed cells | pass, no change beyond the 26 removed cells and 4 added sinks | run 20 |
+| Cells added, cells removed, nets routed again | 280, 213, 120 | 38, 26, 118 | run 20 |
+| Untouched nets with changed wires or patches, clock rules kept | 0, 414 of 414 | 0, 414 of 414 | `scripts/wire_compare.py`, run 20 |
+| Scan shift, floorplan check, four-state | every chain, 8 of 8, every output | 16 of 16, 8 of 8, 15 of 15 | run 20 |
+| Receive and transmit latency, ECO bench | 8 and 10 cycles without contention | 8 over 1,438 uncontended headers, and 8 | `make check-latency`, run 20 |
+| SLVT share | at most 32% | 15.9% | run 20 |
+| Clocks, slow corner | 350 ps, 80 ps | `core_clk` 331.5 ps and 71.2 ps; pass at both corners | run 20 |
+| Gray pointer buses, PHY receive | as the block | pass at both corners; Gray buses 139.8 ps and 27.1 ps at the slow corner | run 20 |
 
 ## Open items
 
-- ECO 1 is not signed off (`runs/17_eco1.rst`, `runs/18_eco1.rst`,
-  `runs/19_eco1.rst`). Up to commit `2f9744d` the route held untouched
-  wires as special boxes of shape type `NONE`, which the router reads half
-  a width longer at each end, so it could not see corner misses against
-  them; run 18's reading that the router holds no such rule against a held
-  wire was wrong. Commit `f321e33` holds them as `COREWIRE` boxes; its route
-  is not yet through a sign-off run. The router's stand-alone checker, which
-  the route runs on the written database, also reports corner markers that
-  the drawn boxes do not hold, six in a 30 um box of release 1.1's own
-  routed database, so its count is not the deck's. Three earlier attempts:
-  releasing the held nets beside new cells (run 17b: 92 routing and 59 deck
-  markers), obstructions around held shapes (a trial stopped at 2,731
-  router markers), and gap obstructions and releases from the written
-  database's markers (run 18: 76, 34 and then 21 markers after seven
-  rounds, every one on a released net, whose own held neighbours the
-  router read the same way). The ECO route stage still ends in its fault
-  after its eighth round unless the checker leaves no marker between a
-  touched and a held net, phantom ones included, so a `make signoff` may
-  still give no ECO database. The goal on nets routed again (120) is missed
-  by the releases: 121 in run 17b, and 131 after run 18's seventh round;
-  run 19's second round stood at 92 routed and 26 removed nets (118).
-  Routing, drc and that goal stand in
-  `signoff/pending`. The equivalence check passed on run 17b's database
-  with the patched netlist, but not yet in a full sign-off run.
+- Release 1.2 is not declared: both levels pass sign-off and every own
+  check in run 20, but that run continued run 19's build over three commits
+  and had two steps done by hand (`runs/20_eco1.rst`, section 7). One `make
+  signoff` from a clean checkout takes longer than a session on this
+  machine (the block's detailed route alone 2 h 51 min), and commit
+  `8205956`, which changes the ECO route, has not run.
+- The ECO route's check of its written database runs the router's
+  stand-alone checker, which reports corner markers that the drawn boxes
+  do not hold (six in a 30 um box of release 1.1's own database). Since
+  `942b9a2` such a corner marker is listed and not counted, and the deck
+  judges; the deck samples 64 of the die's 320 windows, so a corner miss
+  that both the filter and the sample miss would not be seen. Run 19's
+  reading that the ECO's remaining corner markers were of that kind was
+  wrong: they were real, against held patches that no tool of the project
+  read until `61599c7`.
 - The router reads its own clock wires back from the database against
   their non-default rules, because its reader skips each path's rule and
   holds every tapered shape near a pin to the rule's doubled spacing
