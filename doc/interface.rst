@@ -16,7 +16,7 @@ The clocks and resets are those of the Kamchatka-LNK Link Layer
 Specification, section 2. Every clock is asynchronous to the others, and each
 has an active-low reset that is asserted asynchronously and released through a
 two-flop synchronizer in its own domain. The only parameter is ``EB_DEPTH``,
-the elastic buffer depth, 16 by default and 12 to 20 allowed.
+the elastic buffer depth, 12 by default and 12 to 20 allowed.
 
 2 Ports
 =======
@@ -139,14 +139,15 @@ sent in each link state follow the specification, section 5.
 -----------
 
 The far end must send markers and skip words at the intervals of the
-specification, section 3.3, on all lanes in the same word cycle. The receiver
-accepts the conditions below and recovers from anything worse by retry
+specification, section 3.3, on all lanes in the same word cycle. A lane whose
+clock differs from the far end's may gain or lose skip words of its own. The
+receiver accepts the conditions below and recovers from anything worse by retry
 (specification, section 5.5).
 
 ========================================== ==================================================
 Condition                                  Limit
 ========================================== ==================================================
-Lane clock against ``core_clk``            ±300 ppm on each lane independently
+Lane clock against ``core_clk``            ±600 ppm, each end within ±300 ppm of 1.0 GHz
 Lane-to-lane skew                          8 ns at ``EB_DEPTH`` 16, 4 ns at 12, 12 ns at 20
 Time without a marker while aligned        2,048 core cycles, then alignment is lost
 Reserved control code                      taken as a skip word
@@ -172,14 +173,14 @@ high with its data unchanged until the transfer, unless ``fab_link_up`` falls.
 
 The capacities seen by the fabric are listed below.
 
-================================ ================ ==================================
-Store                            Entries          Ready low or valid low when
-================================ ================ ==================================
-Transmit header queue            16 headers       full
-Transmit data buffer             64 carriers      full
-Receive header queue             32 headers       empty
-Receive data buffer              64 carriers      empty
-================================ ================ ==================================
+========================= ====================================================== ============================
+Store                     Entries                                                Ready low or valid low when
+========================= ====================================================== ============================
+Transmit header queue     16 headers                                             full
+Transmit data buffer      67 carriers, 64 in the macros and 3 in the read stage  full
+Receive header queue      32 headers                                             empty
+Receive data buffer       64 carriers                                            empty
+========================= ====================================================== ============================
 
 Throughput and latency are given in the specification, section 12.
 
@@ -246,7 +247,8 @@ low in cycle n+1, and in cycle n+2 the outgoing command word is valid and
 frame every three ``ring_clk`` cycles. When ``ring_out_ready`` is held low, the
 node keeps one frame on its output side, takes one more on its input side and
 then holds ``ring_in_ready`` low. Frames leave in the order in which they
-arrived.
+arrived. Once ``ring_out_valid`` is high it stays high, with ``ring_out_data``
+unchanged, until the word is taken or the ring is reset.
 
 5.3 Registers
 -------------
@@ -270,15 +272,15 @@ value is stored and read back as written, and the core uses 16.
 The ``STATUS`` bits are listed below. A bit is set by its event and cleared by
 writing 1 to it.
 
-======== ====================================================================
+======== ==========================================================================
 Bit      Event
-======== ====================================================================
+======== ==========================================================================
 7:0      Lane N elastic buffer overflow, in bit N
 8        Lane alignment lost
-9        Flit received with a CRC error
+9        Flit received with a CRC error, in any link state and in the quiet time
 10       Retry request sent
 11       Far-end restart seen
-======== ====================================================================
+======== ==========================================================================
 
 The ``LINK`` bits are listed below.
 
@@ -443,9 +445,9 @@ the fabric takes at the first ``core_clk`` edge of the reset was in flight when
 the reset began, and the fabric must discard it with its partial transfers.
 
 The core reset clears ``LINK`` within 40 ns. ``STATUS`` and ``CONFIG`` are
-kept. In release 1.1 the core reset returns the retry request interval to 64
-units. In release 1.2 the core loads the value of ``CONFIG`` again after the
-reset (section 5.4).
+kept. A core reset records no event in ``STATUS``. In release 1.1 the core
+reset returns the retry request interval to 64 units. In release 1.2 the core
+loads the value of ``CONFIG`` again after the reset (section 5.4).
 
 6.3 Lane reset
 --------------

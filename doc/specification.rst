@@ -222,8 +222,9 @@ Each end keeps one link state, listed below with what its transmitter sends.
 =============== =====================================================================================
 State           Meaning and transmit
 =============== =====================================================================================
-``INIT_WAIT``   After a core reset or a far-end restart. Init flits with acknowledge 0, back to back.
-``INIT_GOT``    A far-end Init has been taken. Init flits with acknowledge 1, back to back.
+``INIT_WAIT``   After a core reset. Init flits with acknowledge 0, back to back.
+``INIT_GOT``    After a far-end restart, or once a far-end Init has been taken. Init flits with
+                acknowledge 1, back to back.
 ``UP``          ``fab_link_up`` is high. Sequenced, idle, retry and replay flits.
 =============== =====================================================================================
 
@@ -246,7 +247,11 @@ from reset values.
   first word of that Init reaches the latest lane: 6 cycles for the elastic
   buffer write, synchronizer and output (section 12.2), 8 cycles of receive
   latency (section 12.3), and one cycle each for the phase of the lane clock
-  and of the synchronizer.
+  and of the synchronizer. Flits already past template selection when
+  ``fab_link_up`` falls still leave on the lanes with undefined content (a
+  replayed one can carry a wrong body under a good CRC), and the far end
+  discards them, because it is in its quiet time or ``INIT_WAIT`` until it
+  takes this end's Init, which the lanes deliver after them.
 - In ``UP``, an Init with acknowledge 1 is ignored.
 - In ``INIT_GOT``, a CRC error or a loss of lane alignment starts a retry wait
   as in ``UP``, and its retry request is sent once the end is up. In
@@ -328,11 +333,15 @@ A sequenced flit is in order when its sequence number equals the expected one,
 behind when it is 1 to 128 below it modulo 256, and ahead otherwise.
 
 On entering a retry wait the receiver has its transmitter send a retry request
-carrying the expected sequence number, and repeats it every 256 core cycles
-(configurable, at least 64 cycles, section 9) until a replay start arrives. A retry request, replay
-start or Init is acted on whenever its CRC is good, in any receive state. This
-rule keeps a lost retry request, or two errors crossing in opposite
-directions, from leaving both ends waiting for each other.
+carrying the expected sequence number, and repeats it until a replay start
+arrives. The retry interval is set in ``CONFIG`` in units of 4 core cycles (64
+by default, at least 16, section 9). It counts from the sending of each request,
+and the next request waits for a flit slot, so repeated requests are
+4 × interval + 2 or 3 core cycles apart (258 or 259 at the default).
+
+A retry request, replay start or Init is acted on whenever its CRC is good, in
+any receive state. This rule keeps a lost retry request, or two errors crossing
+in opposite directions, from leaving both ends waiting for each other.
 
 5.6 Replay
 ----------
@@ -346,7 +355,8 @@ that arrives during a replay restarts it.
 A replay runs from S to the next sequence number even when acknowledgements
 arrive meanwhile, and the receiver discards the flits that it has already
 taken as duplicates. The replay start takes a flit slot of its own and is never
-merged with the first replayed flit.
+merged with the first replayed flit. The replay start is followed by up to two
+idle flits while the first replayed body is read.
 
 The replay buffer keeps bytes 2 to 65 of each sequenced flit at its sequence
 number modulo 128, and a 128 x 1 array keeps its kind. A replayed flit gets
@@ -428,9 +438,13 @@ drains each as a valid/ready stream.
 7 Transmit path
 ===============
 
-The transmit header queue holds 16 headers. The transmit data buffer holds 64
-carriers in four 64 x 64 register-file macros, organized as on receive, and
-reads its head carrier one cycle ahead of packing. Template selection follows
+The transmit header queue holds 16 headers. The transmit data buffer holds 67
+carriers, 64 in the macros and 3 in the read stage. The macros are four
+64 x 64 register files, organized as on receive, and the read stage is the
+macro output and two head registers. The fill counts a carrier as leaving when
+it is read into the read stage, so the buffer takes 67 carriers before
+``fab_tx_data_ready`` falls. Each carrier leaves once and in order, and the
+head carrier is read one cycle ahead of packing. Template selection follows
 section 5.7 in one cycle. Packing builds the two half-flits in consecutive
 cycles, writes the body of each sequenced flit into the replay buffer and its
 kind into the kind array in the cycle in which its first half is packed, and the CRC unit appends the CRC. The transmit
@@ -477,11 +491,13 @@ with data zero. A request with a non-zero hop count leaves with its hop count
 decreased by one. Responses and frames with operation 0 leave unchanged. Bits
 15:0 of the command word are passed through in every case.
 
-The node holds one frame at a time. After it takes a data word,
-``ring_in_ready`` stays low until the frame has been acted on and its command
-word has left, so frames are forwarded in order at one frame per three
-``ring_clk`` cycles at most. A data word may follow its command word after any
-number of cycles, and the word after a data word is always a command word.
+The node holds at most one frame on its input side and one on its output
+side. After it takes a data word, ``ring_in_ready`` stays low until the frame
+has been acted on and moved to the output side, and is high again in the cycle
+in which the outgoing command word is valid (interface, section 5.2). Frames
+are forwarded in order at one frame per three ``ring_clk`` cycles at most. A
+data word may follow its command word after any number of cycles, and the word
+after a data word is always a command word.
 
 The registers are listed below.
 
