@@ -322,8 +322,9 @@ for the value after its own reset and after a ring reset, and the node answers
 with the same request and acknowledge as a write. The ask is low while the core
 is in reset and rises at the end of the first cycle after it. It also rises
 when the core sees the ring node in reset, and falls when the value is loaded.
-A load does not count while the ring node is in reset, because the node sends
-its reset value once the reset ends. Every transfer carries the value that
+No value is loaded while the core sees the ring node in reset, because with
+``ring_clk`` stopped the node keeps its power-up state, and the node sends its
+reset value once the reset ends. Every transfer carries the value that
 ``CONFIG`` reads at that time, so a transfer that turns out to be unneeded
 changes nothing. After a core reset the link takes no far-end flit until the
 value is loaded (specification, section 5.2), so ``fab_link_up`` never rises

@@ -59,7 +59,7 @@ reason = "DLLx1 lockup latches where a scan chain changes clock domain; transpar
 scheme = "reset"
 from   = ["core_rst_n", "rx_rst_n*", "ring_rst_n"]
 modes  = ["func"]
-reason = "each reset asserts asynchronously and is released through a two-flop synchronizer in its own domain"
+reason = "each reset clears its two-flop synchronizer asynchronously and is released through it in its own domain. The registers behind it take their reset values at their own clock's edges, so with ring_clk stopped the ring node keeps its power-up state"
 
 [[crossing]]
 scheme = "synchroniser"

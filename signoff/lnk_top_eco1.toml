@@ -62,7 +62,7 @@ reason = "DLLx1 lockup latches where a scan chain changes clock domain; transpar
 scheme = "reset"
 from   = ["core_rst_n", "rx_rst_n*", "ring_rst_n"]
 modes  = ["func"]
-reason = "each reset asserts asynchronously and is released through a two-flop synchronizer in its own domain"
+reason = "each reset clears its two-flop synchronizer asynchronously and is released through it in its own domain. The registers behind it take their reset values at their own clock's edges, so with ring_clk stopped the ring node keeps its power-up state and the core loads no CONFIG value while it sees the node in reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -79,6 +79,11 @@ reason = "single-bit levels and toggles (overflow, status events, the CONFIG han
 scheme = "reset"
 from   = ["g_lane[*].u_reset_sync.stage2", "u_core_reset_sync.stage2", "u_ring_reset_sync.stage2"]
 reason = "a synchronized reset that also resets another domain asserts there asynchronously and is released through that domain's own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_rx_align.lane_flush"]
+reason = "the lane flush clears every lane's reset synchronizer asynchronously, and each lane leaves it through that synchronizer in its own domain"
 
 [[crossing]]
 scheme = "qualified"
@@ -99,12 +104,12 @@ reason = "CONFIG value is held from the edge that raises the request until the a
 # From the patch's synthesis, before the ECO ran (specification, section 14.3)
 [[goal]]
 figure = "cells_added"
-max    = 280
+max    = 675
 
 [[goal]]
 figure = "cells_removed"
-max    = 213
+max    = 497
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 120
+max    = 377

@@ -82,19 +82,22 @@
      end else if (ack_ring) begin
        config_request <= 1'b0;
      end
-@@ -281,6 +296,11 @@
+@@ -281,6 +296,14 @@
      .sync_out (request_core)
    );
  
 +  logic config_load;
 +  logic config_loaded;
 +
-+  assign config_load = request_core && !config_ack;
++  // With ring_clk stopped during a ring reset, the ring-domain request and
++  // value keep their power-up state, so no load is taken until the core sees
++  // the node out of reset.
++  assign config_load = request_core && !config_ack && ring_running;
 +
    // config_value changes only at the edge that raises the request and holds
    // until the acknowledge falls. The two synchronizer stages give it two core
    // cycles to settle, so it is loaded here without a synchronizer of its own.
-@@ -290,7 +310,7 @@
+@@ -290,7 +313,7 @@
        cfg_retry_interval <= CONFIG_DEFAULT;
      end else begin
        config_ack <= request_core;
@@ -103,7 +106,7 @@
          cfg_retry_interval <= config_value;
        end
      end
-@@ -312,6 +332,25 @@
+@@ -312,6 +335,25 @@
      .sync_out (ring_running)
    );
  
@@ -129,9 +132,87 @@
    // Pending events are flipped together once every 32 core cycles, so each
    // toggle level lasts at least three ring_clk periods and none is missed.
    always_ff @(posedge core_clk) begin
+--- a/rtl/lnk_rx_align.sv
++++ b/rtl/lnk_rx_align.sv
+@@ -22,7 +22,8 @@
+   output logic [WORD_BITS-1:0]            word,
+   output logic                            marker,
+   output logic                            aligned,
+-  output logic                            align_lost
++  output logic                            align_lost,
++  output logic                            lane_flush
+ );
+ 
+   localparam int TIMER_BITS = $clog2(MARKER_TIMEOUT);
+@@ -92,6 +93,30 @@
+     end
+   end
+ 
++  // Lane flush
++  // Once alignment is lost, every lane is held in reset for FLUSH_CYCLES, which
++  // empties both sides of its elastic buffer. Words that piled up while no lane
++  // was read would otherwise stay in every buffer, the latest lane's included,
++  // and leave the earliest lane too little room for the skew at the next
++  // marker.
++  localparam int FLUSH_CYCLES = 8;
++
++  logic [2:0] flush_count;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      lane_flush  <= 1'b0;
++      flush_count <= '0;
++    end else if (lose) begin
++      lane_flush  <= 1'b1;
++      flush_count <= 3'(FLUSH_CYCLES - 1);
++    end else if (flush_count != 3'd0) begin
++      flush_count <= flush_count - 1'b1;
++    end else begin
++      lane_flush <= 1'b0;
++    end
++  end
++
+   // Lane word register
+   always_ff @(posedge clk) begin
+     word <= lane_data;
 --- a/rtl/lnk_top.sv
 +++ b/rtl/lnk_top.sv
-@@ -312,6 +312,7 @@
+@@ -150,14 +150,21 @@
+   logic [LANES-1:0]                lane_overflow;
+   logic [LANES-1:0]                lane_in_reset;
+ 
++  logic                            lane_flush;
++  logic [LANES-1:0]                lane_sync_reset_n;
++
++  // A lane flush clears the lane's reset synchronizer alone, so that test
++  // mode still takes the raw reset past it
+   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+     lnk_reset_sync u_reset_sync (
+       .clk         (lane_clk[lane]),
+-      .async_rst_n (lane_async_rst_n[lane]),
+-      .test_mode   (test_mode),
+-      .rst_n       (lane_reset_n[lane])
++      .async_rst_n (lane_async_rst_n[lane] & ~lane_flush),
++      .test_mode   (1'b0),
++      .rst_n       (lane_sync_reset_n[lane])
+     );
+ 
++    assign lane_reset_n[lane] = test_mode ? lane_async_rst_n[lane] : lane_sync_reset_n[lane];
++
+     lnk_eb #(
+       .EB_DEPTH (EB_DEPTH)
+     ) u_eb (
+@@ -220,7 +227,8 @@
+     .word          (word),
+     .marker        (word_marker),
+     .aligned       (lanes_aligned),
+-    .align_lost    (align_lost)
++    .align_lost    (align_lost),
++    .lane_flush    (lane_flush)
+   );
+ 
+   lnk_rx_gearbox u_rx_gearbox (
+@@ -312,6 +320,7 @@
    logic        returns_pending;
    logic [11:0] status_event;
    logic [7:0]  cfg_retry_interval;
@@ -139,7 +220,7 @@
  
    lnk_link_ctrl u_link_ctrl (
      .clk                (core_clk),
-@@ -325,6 +326,7 @@
+@@ -325,6 +334,7 @@
      .rx_hdr_drained     (rx_hdr_drained),
      .rx_carrier_drained (rx_carrier_drained),
      .cfg_retry_interval (cfg_retry_interval),
@@ -147,7 +228,7 @@
      .retry_taken        (retry_taken),
      .credit_take        (credit_take),
      .link_state         (link_state),
-@@ -533,6 +535,7 @@
+@@ -533,6 +543,7 @@
      .ring_out_ready     (ring_out_ready),
      .ring_out_data      (ring_out_data),
      .cfg_retry_interval (cfg_retry_interval),
