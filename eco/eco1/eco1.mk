@@ -15,7 +15,7 @@ ECO1_PATCHES  = eco/eco1/rtl.patch eco/eco1/tb.patch
 ECO1_ORFS     = $(ORFS) FLOW_VARIANT=eco1
 ECO1_SIGNOFF  = signoff run signoff/lnk_top_eco1.toml
 
-.PHONY: eco1-source eco1-bench eco1-synth eco1-netlist eco1 eco1-gds eco1-frozen eco1-frozen-check eco1-views eco1-check-views eco1-signoff-steps
+.PHONY: eco1-source eco1-bench eco1-bench-depth eco1-synth eco1-netlist eco1 eco1-gds eco1-frozen eco1-frozen-check eco1-views eco1-check-views eco1-signoff-steps
 
 # ============================================================================
 # Patched sources
@@ -35,15 +35,27 @@ $(ECO1_SOURCE)/applied: $(STAMPS)/eco1_source.sum
 eco1-source: $(ECO1_SOURCE)/applied
 
 # The bench on the patched RTL, its 12 entries and each release 1.2 scenario
-# alone
+# alone. The ring node held from power-up runs from five power-up states of
+# Verilator's random reset.
 ECO1_SCENARIOS = +test=eco_core_reset +test=eco_ring_reset +test=eco_both_resets +test=eco_write_in_transfer \
                  +test=eco_long_core_reset +test=eco_core_in_ring_reset +test=eco_core_reset_handshake \
                  +test=eco_ring_reset_handshake +test=eco_write_race +test=eco_e1 +test=eco_ring_flow \
-                 +test=eco_ring_far_restart
+                 +test=eco_ring_far_restart +test=eco_lane_slip \
+                 +test=eco_ring_clock_stopped,+verilator+rand+reset+2,+verilator+seed+1 \
+                 +test=eco_ring_clock_stopped,+verilator+rand+reset+2,+verilator+seed+2 \
+                 +test=eco_ring_clock_stopped,+verilator+rand+reset+2,+verilator+seed+6 \
+                 +test=eco_ring_clock_stopped,+verilator+rand+reset+2,+verilator+seed+9 \
+                 +test=eco_ring_clock_stopped,+verilator+rand+reset+2,+verilator+seed+10
 
 eco1-bench: $(ECO1_SOURCE)/applied
 	$(MAKE) --no-print-directory bench SOURCE_ROOT=$(ECO1_SOURCE)/ BENCH_DIR=build/tb_eco1 \
 	  BENCH_RUNS="$(BENCH_RUNS) $(ECO1_SCENARIOS)"
+
+# The lane slip at EB_DEPTH 20, with the skew that depth tolerates
+eco1-bench-depth: $(ECO1_SOURCE)/applied
+	$(MAKE) --no-print-directory build/tb_eco1/depth20/obj/lnk_tb SOURCE_ROOT=$(ECO1_SOURCE)/ BENCH_DIR=build/tb_eco1
+	$(BENCH_RUN) build/tb_eco1/depth20/obj/lnk_tb build/tb_eco1/depth20/runs $(BENCH_JOBS) $(BENCH_PERIOD) \
+	  +test=eco_lane_slip,+skew_ns=11.9
 
 # ============================================================================
 # Synthesis of the patched RTL
@@ -146,7 +158,9 @@ ECO1_CHECKS = SOURCE_ROOT=$(ECO1_SOURCE)/ CHECK_DIR=build/checks_eco1 CHECK_RESU
 
 eco1-signoff-steps:
 	@failed=0; \
-	for step in "$(MAKE) --no-print-directory eco1-gds" \
+	for step in "$(MAKE) --no-print-directory eco1-bench" \
+	            "$(MAKE) --no-print-directory eco1-bench-depth" \
+	            "$(MAKE) --no-print-directory eco1-gds" \
 	            "$(MAKE) --no-print-directory eco1-frozen-check" \
 	            "$(MAKE) --no-print-directory eco1-views" \
 	            "$(MAKE) --no-print-directory eco1-check-views" \
