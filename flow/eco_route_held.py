@@ -436,8 +436,11 @@ design.evalTclString(f"set_global_routing_layer_adjustment {min_layer}-{max_laye
 release = setting("ECO_HELD_RELEASE", "0") == "1"
 released = [name for name in setting("ECO_HELD_RELEASED", "").split(",") if name]
 # Where release is allowed, a short first route tells whether a held wire
-# blocks a touched net: such markers stayed through 40 more passes.
-markers = route(1, min(end_iteration, 12) if release or gaps else end_iteration)
+# blocks a touched net: such markers stayed through 40 more passes. Every
+# other round routes to the end, since a round of gap obstructions cut to 12
+# passes ended with 4 markers against fixed obstructions that the same route
+# without the gap had cleared by its 25th pass.
+markers = route(1, min(end_iteration, 12) if release else end_iteration)
 blocking = blockers(1) if markers else []
 if blocking:
     info(974, f"{len(blocking)} held nets in markers of touched nets: {' '.join(blocking)}")
