@@ -42,6 +42,8 @@ Run   Design                       Stage         WNS (ps)  TNS (ns)  Hold (ps) O
 19    run 19 routed, ECO f321e33   ECO route     --        --        --        --        --     --
 20    run 19 clone, block 942b9a2  sign-off      +9.1      0         +4.4      0         0      15,867
 20    run 19 clone, ECO 1 61599c7  sign-off      +8.2      0         +4.4      0         0      15,869
+21    clean clone 22bccbd, block   sign-off      +9.1      0         +4.4      0         0      15,867
+21    run 21, ECO 67900cc          sign-off      +8.0      0         +4.2      0         0      15,873
 ===== ============================ ============= ========= ========= ========= ========= ====== ==========
 
 Run 06 tried the clock tree settings and the macro clock hook and was not
@@ -180,3 +182,11 @@ same database and signed off again, then through ``--release``. Its second
 is ECO 1, routed at commit ``61599c7`` with the held nets' patches held,
 which passed sign-off with 29 checks; its DRC count is the deck's on its
 64 sampled windows. Neither row comes from one clean ``make signoff``.
+
+Run 21 rebuilt release 1.1 by ``make gds`` on a clean clone of commit
+``22bccbd`` on a new machine and signed it off again at ``dfd2691``, and laid
+out the ECO patch of commit ``67900cc``, which adds the lane flush and the
+ring reset mend to ECO 1 (``runs/21_eco1.rst``). The ECO level failed
+sign-off on the parasitics of its new registers and on slew, capacitance and
+port buffering, and its route needed the fix of ``dfd2691``. Neither row
+comes from one clean ``make signoff``.

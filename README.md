@@ -20,35 +20,39 @@ data buffer macros under the fabric pins. The routed layout of run 16 is in
 
 ## Status
 
-Release 1.2 is release 1.1 with ECO 1, which makes the retry interval in use
-follow `CONFIG` after a reset of either domain (`doc/interface.rst`, section
-5.4; `doc/specification.rst`, section 14). It is made as an ECO on release
-1.1's routed database: the RTL and bench changes are a patch in `eco/eco1/`,
-and the ECO level `lnk_top_eco1` has its own sign-off configuration.
-**Both levels give SIGNOFF PASS in run 20** (`runs/20_eco1.rst`), on the
-machine of run 19: release 1.1's block at commit `942b9a2` with 28 checks,
-and `--release` with 29; the ECO level, routed at commit `61599c7`, with 29
-checks, every own check on both databases passing.
-`signoff run signoff/lnk_top_eco1.toml --release` on the same build gave SIGNOFF PASS with 30 checks. **Release 1.2 is not yet declared**: run 20 is no single
-`make signoff` from a clean checkout. Its build started empty at `2f9744d`
-(run 19), the block was rebuilt from its ECO stage at `942b9a2`, the ECO
-route's first session was ended by the kernel for lack of memory after its
-second session had passed (so the last two commands of that step were done
-by hand), and the ECO level's pending rows were removed by hand before its
-sign-off, as the commit after the run removes them. Commit `8205956`, which
-makes the route's second session replace the first process, has not run.
+The ECO level `lnk_top_eco1` is release 1.1 with one ECO on its routed
+database, whose RTL and bench changes are a patch in `eco/eco1/` with its own
+sign-off configuration. Since commit `67900cc` the patch makes three changes
+(`doc/specification.rst`, section 14.1): the retry interval in use follows
+`CONFIG` after a reset of either domain (ECO 1 as first laid out), a loss of
+lane alignment holds every lane in reset for 8 core cycles, which empties the
+elastic buffers so that the lanes align again at the next marker, and the
+core loads no `CONFIG` value while it sees the ring node in reset, so that a
+ring node held in reset with `ring_clk` stopped leaves the interval at 64
+units. The bench's new runs `eco_lane_slip` (depth 12 and 20) and
+`eco_ring_clock_stopped` (five power-up states) fail on ECO 1 as first laid
+out and pass on the patch.
 
-The last cause of ECO 1's routing and deck misses was the router's patches:
-the small boxes that it adds to a wire for minimum area and notches, stored
-as RECT steps, which OpenDB's path iterator leaves out. The ECO route held
-every untouched wire but not its patches, so the router saw neither them
-nor its corner rule against them, and routed wires 8 to 17 nm diagonally
-from three held patches, which the deck flags (M2.S.6). Commit `61599c7`
-holds them (`scripts/wire_compare.py`, `patch_boxes`: 120,568 patches on
-44,734 nets of release 1.1). Runs 17 to 19 found and fixed the earlier
-causes: held nets over new cells (run 17b), held wires read half a width
-longer at each end (run 19, `f321e33`), and the equivalence check's netlist
-(run 18, `e6ea207`).
+**The ECO level with this patch is not signed off.** Run 21
+(`runs/21_eco1.rst`) laid it out on a release 1.1 database rebuilt on a new
+machine. Routing, the deck, LVS, equivalence, timing (setup +8.0 ps, hold
++4.2 ps), the frozen comparison and the goals pass, and so does every own
+check, but sign-off fails on the parasitics of the three new `flush_count`
+registers, whose instance names the ECO writes with unescaped brackets, and
+on slew, capacitance and port buffering where the new gates load a release
+1.1 net and the lane reset ports. Power and drop did not run for the first
+cause. The four rows stand in `signoff/pending`. The ECO as first laid out
+(commit `61599c7`, run 20) gave SIGNOFF PASS at both levels; its scripts are
+those in the tree.
+
+Release 1.1's block, rebuilt by `make gds` on a clean clone in run 21, gave
+the routed database of run 16 (the same router markers at every pass),
+SIGNOFF PASS with 28 checks and every own check at commit `dfd2691`.
+
+Commit `61599c7` holds the router's patches of held nets in the ECO route,
+the last cause of ECO 1's routing and deck misses in runs 17 to 20
+(`runs/20_eco1.rst`). Commit `dfd2691` routes a round with gap obstructions
+to the end iteration instead of 12 passes, which failed run 21's third round.
 
 Release 1.1 is the design at commit `42f3048`: RTL frozen at `09085d5`, the
 flow last changed in `42f3048`. Its release run, run 16, is one `make
@@ -58,17 +62,15 @@ signoff` on a clean clone of that commit (`runs/16_release.rst`), which gave
 with 28 checks. The block's figures below come from run 16 and were
 repeated by runs 17 and 20; the ECO level's come from run 20.
 
-Release 1.2 changes, for the block's users, the retry interval after a reset
-of one domain (interface, section 5.4): a core reset alone takes the written
-value before the link sends its first Init, a ring reset alone or both
-resets give 64 units within the delay of a `CONFIG` write, and `ring_clk`
-must run when a core reset ends with the ring node out of reset. In the
-layout it adds 38 logic cells and removes 26 gates, with every other cell
-in place, and routed 92 nets again in run 20, 18 of them untouched nets
-whose wires lay near a new cell or in a routed net's markers; every other
-wire, patches included, and all 414 clock rules stayed as they were. The ECO stage of the block's own flow
-holds untouched nets in the same way since `d94c6dc`, where commit
-`471eb85` had taken the clock trees' rules off for its route.
+For the block's users, ECO 1 as first laid out changes the retry interval
+after a reset of one domain (interface, section 5.4): a core reset alone
+takes the written value before the link sends its first Init, a ring reset
+alone or both resets give 64 units within the delay of a `CONFIG` write, and
+`ring_clk` must run when a core reset ends with the ring node out of reset.
+In run 21 the patch adds 85 logic cells and 8 registers and removes 43 gates,
+with every other cell in place, and routed 213 nets again, 12 of them held
+nets released from the router's markers. Every other wire, patches included,
+and all 414 clock rules stayed as they were.
 
 Release 1.1 differs from release 1.0 (commit `f9ba0b3`, run 14,
 `runs/14_release.rst`) by three flow changes: the clock tree hook places
@@ -90,13 +92,13 @@ ECO stage swaps a clock gate whose enable misses setup to its SLVT flavour
 | Data slew | closed: the resizer bounds every net to 64 loads; worst 0.268 ns against 0.32 ns (run 16) |
 | Detailed route | closed: 28,063 markers after the first pass, none after the seventh, 1 h 1 min on 14 threads (run 16) |
 | ECO stage | Vt swaps applied to the routed database as read, every wire kept (runs 13c, 15, 16b); runs 16 and 17 met timing at the stage and kept the routed database; since `d94c6dc` the stage routes only the touched nets with every other net held, which ECO 1 exercised (runs 17, 17b) and the block's own stage has not |
-| ECO 1 patch, bench, coverage, mutants | pass: `--only lock,design,bench,coverage,mutants` at `lnk_top_eco1`, commit `f84ca42`; a second mutant draw (seed 3) 29 of 30 |
-| ECO 1 on the routed database | SIGNOFF PASS, 29 checks, and every own check (run 20, `runs/20_eco1.rst`): 38 cells added, 26 removed, 92 nets routed again (118 with the removed ones, goal 120), no untouched wire or patch changed, 414 of 414 clock rules kept; not yet from one clean `make signoff` |
+| ECO patch, bench, coverage, mutants | pass: `--only lock,design,bench,coverage,mutants` at `lnk_top_eco1`, commit `61e72b1` (lines 99.3%, branches 99.0%, mutants 27 of 30 and 19 of 20); `make eco1-bench` 30 of 30 and `make eco1-bench-depth` 1 of 1 (run 21) |
+| ECO on the routed database | open: run 21 (`runs/21_eco1.rst`), SIGNOFF FAIL on parasitics and electrical, power and drop not run, every own check passed; 93 cells added, 43 removed, 256 nets routed again (goals 675, 497, 377), no untouched wire or patch changed, 414 of 414 clock rules kept. ECO 1 alone gave SIGNOFF PASS in run 20 |
 | Fill, GDS, hand-off views and their read-back | closed: built by run 16, all six read-back sessions pass |
 | Integration notes | `doc/integration.rst`, figures of runs 11 and 16 |
-| Full sign-off run in both modes | block closed: runs 16, 17 and 20, SIGNOFF PASS, and `--release` PASS in runs 16 and 20; ECO level SIGNOFF PASS in run 20 and `--release` PASS with 30 checks |
+| Full sign-off run in both modes | block closed: runs 16, 17, 20 and 21, SIGNOFF PASS, and `--release` PASS in runs 16 and 20; ECO level open (run 21), ECO 1 alone SIGNOFF PASS in run 20 |
 | Release 1.1 | commit `42f3048`, run 16 (`runs/16_release.rst`) |
-| Release 1.2 | not declared: both levels pass in run 20 (commits `942b9a2` and `61599c7`), but not from one clean `make signoff`; earlier runs 17, 17b, 18 and 19 |
+| Release 1.2 | not declared: the ECO level with the patch of `67900cc` is not signed off (run 21); ECO 1 alone passed at both levels in run 20, not from one clean `make signoff` |
 
 ## Targets and results
 
@@ -140,37 +142,65 @@ buffers from the tree stage and 83 from global routing, against 11,760 um2, 63.2
 about 8,500 hold buffers in run 10.
 
 The ECO level `lnk_top_eco1` is held to the same limits and to its own
-goals. Its figures below come from run 20: the ECO routed at commit
-`61599c7` on run 19's clone, `signoff run signoff/lnk_top_eco1.toml
---record` and the own checks on its database with sign-off's extracted
-parasitics; `runs/signoff.csv` holds its sign-off figures beside the
-block's.
+goals. Its figures below come from run 21: the patch of commit `67900cc`
+laid out on release 1.1's rebuilt database, `signoff run
+signoff/lnk_top_eco1.toml` at commit `dfd2691`, and the own checks on its
+database with sign-off's extracted parasitics. `runs/signoff.csv` keeps run
+20's ECO figures, because run 21's sign-off failed and lacked the power
+figures.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | **PASS**, 29 checks, the lock check among them | run 20 |
-| Sign-off with the release bars | SIGNOFF PASS | **PASS**, 30 checks | run 20 |
-| Equivalence with release 1.1's netlist and the ECO's cones (`files.synth`) | proved | pass | run 20 |
-| Netlist against the patched RTL (rtl), gate simulation | pass | pass, 7 of 7 and 24 of 24 | run 20 |
-| Setup and hold slack, both modes, extracted | 0 | +8.2 ps (func, slow), +4.4 ps (fast) | run 20 |
-| Routing rules, DRC deck, LVS | clean | pass; deck on 64 of 320 windows | run 20 |
-| Frozen: pins, pin order, outline, placement, clock tree | unchanged but the listed cells | pass, no change beyond the 26 removed cells and 4 added sinks | run 20 |
-| Cells added, cells removed, nets routed again | 280, 213, 120 | 38, 26, 118 | run 20 |
-| Untouched nets with changed wires or patches, clock rules kept | 0, 414 of 414 | 0, 414 of 414 | `scripts/wire_compare.py`, run 20 |
-| Scan shift, floorplan check, four-state | every chain, 8 of 8, every output | 16 of 16, 8 of 8, 15 of 15 | run 20 |
-| Receive and transmit latency, ECO bench | 8 and 10 cycles without contention | 8 over 1,438 uncontended headers, and 8 | `make check-latency`, run 20 |
-| SLVT share | at most 32% | 15.9% | run 20 |
-| Clocks, slow corner | 350 ps, 80 ps | `core_clk` 331.5 ps and 71.2 ps; pass at both corners | run 20 |
-| Gray pointer buses, PHY receive | as the block | pass at both corners; Gray buses 139.8 ps and 27.1 ps at the slow corner | run 20 |
+| Sign-off | SIGNOFF PASS | **FAIL**: parasitics and electrical fail, power and drop not run (`signoff/pending`) | run 21 |
+| Equivalence with release 1.1's netlist and the ECO's cones (`files.synth`), size | proved, pass | pass | run 21 |
+| Netlist against the patched RTL (rtl) | pass | pass, 7 of 7 | run 21 |
+| Setup and hold slack, both modes, extracted | 0 | +8.0 ps (func, slow), +4.2 ps (fast) | run 21 |
+| Slew, capacitance, port buffers | Liberty's and the SDC's | 20 pins over the slew limit (worst 0.364 ns against 0.32 ns), 1 over capacitance, 8 lane reset ports unbuffered | run 21 |
+| Routing rules, DRC deck, LVS | clean | pass; deck on 64 of 320 windows | run 21 |
+| Frozen: pins, pin order, outline, placement, clock tree | unchanged but the listed cells | pass | run 21 |
+| Cells added, cells removed, nets routed again | 675, 497, 377 | 93, 43, 256 | run 21 |
+| Untouched nets with changed wires or patches, clock rules kept | 0, 414 of 414 | 0, 414 of 414 | `scripts/wire_compare.py`, run 21 |
+| Scan shift, floorplan check, four-state | every chain, 8 of 8, every output | 16 of 16, 8 of 8, 15 of 15 | run 21 |
+| ECO bench, depth 20 slip | every run | 30 of 30, 1 of 1 | `make eco1-bench`, `make eco1-bench-depth`, run 21 |
+| Receive and transmit latency, ECO bench | 8 and 10 cycles without contention | 8 over 1,438 uncontended headers, and 8 | `make check-latency`, run 21 |
+| SLVT share | at most 32% | 15.8% | run 21 |
+| Clocks, Gray pointer buses, PHY receive | as the block | `core_clk` 331.5 ps and 71.2 ps at the slow corner; clock reports, Gray buses and PHY receive pass at both corners | run 21 |
 
 ## Open items
 
-- Release 1.2 is not declared: both levels pass sign-off and every own
-  check in run 20, but that run continued run 19's build over three commits
-  and had two steps done by hand (`runs/20_eco1.rst`, section 7). One `make
-  signoff` from a clean checkout takes longer than a session on this
-  machine (the block's detailed route alone 2 h 51 min), and commit
-  `8205956`, which changes the ECO route, has not run.
+- The ECO level with the patch of `67900cc` is not signed off (run 21,
+  `runs/21_eco1.rst`, section 5). The ECO script (`flow/eco1_apply.tcl`)
+  has three faults that ECO 1 alone did not meet: it names a new register's
+  instance with its brackets unescaped, unlike the rest of the database,
+  so the extracted parasitics of the three `flush_count` registers do not
+  fit the layout (parasitics, and power and drop, which then do not run);
+  it wires a port reference to the port's own net, ahead of the input
+  buffer (the eight `rx_rst_nN` ports); and it repairs setup and hold but
+  not slew and capacitance, where the cones load the release 1.1 net
+  `_032243_` with new gates. None is mended yet, and each mend needs the
+  ECO's placement, route and sign-off again. Release 1.2 is not declared.
+- Run 21 is no single `make signoff`: the block was built at `22bccbd` and
+  signed off at `dfd2691`, the ECO was placed at `61e72b1`, its route's
+  third round was started again by hand after the fix of `dfd2691`, and its
+  later steps ran one by one, since `make` would have placed the ECO again
+  (`runs/21_eco1.rst`, section 6). The patched netlist (`1_2_patched.v`)
+  was written by its own command after the first sign-off run had found it
+  missing, and size and equivalence passed on it (gate simulation on it had not ended
+  when this was written).
+- A one-word slip on the earliest lane at the full tolerated skew
+  overflows that lane once for some lane clock draws (STATUS 0x708 in
+  `eco_lane_slip` at depth 12), because its extra word takes the spread
+  past the skew for which the depth budget has an entry
+  (specification, section 12.4). The lanes then align at the next marker
+  with no further overflow. `eco_lane_slip` allows exactly that lane to
+  overflow, so the requirement as filed, no overflow on any lane, is not
+  met in that case.
+- The mutant draw of run 21's patch has a survivor that holds the core
+  reset's test-mode bypass high; no bench run drives `test_mode`, and no
+  test for it has been written.
+- The four-state check runs with the ring node reset and `ring_clk`
+  running; the ring node held in reset with `ring_clk` stopped is tested
+  only by the bench (`eco_ring_clock_stopped`, five power-up states).
 - The ECO route's check of its written database runs the router's
   stand-alone checker, which reports corner markers that the drawn boxes
   do not hold (six in a 30 um box of release 1.1's own database). Since
@@ -257,11 +287,10 @@ and the case `tests/cases/icg_scan_enable_held.sh`, with `signoff run
 signoff/lnk_top.toml --only lock,design,bench,coverage,mutants` beside them
 on 6 threads in a folder of its own, followed there by the ECO level's patched
 synthesis and `signoff run signoff/lnk_top_eco1.toml --only
-lock,design,bench`. On a clean clone of commit `397e74e` with an empty home
-folder, `.ci/run` ended with 5 passed and 0 failed in 11 min 8 s (668 s).
-The clone had no lock folder beside it, so the lock check was not applicable
-there. The commits after `397e74e` change only this README and the run 18
-record. The aim is 20
+lock,design,bench`. On a clean clone of commit `dfd2691` with an empty home
+folder, `.ci/run` ended with 5 passed and 0 failed in 23 min 23 s, at the
+lowest priority beside run 21's ECO sign-off on the same machine. The commits
+after `dfd2691` change only documents, the run record and the pending list. The aim is 20
 minutes. The ECO scripts' own cases run by hand on a build:
 `tests/cases/wire_compare_changed_net.sh` and
 `tests/cases/eco_netlist_swapped_sinks.sh` (the patched netlist refused when
@@ -285,6 +314,7 @@ two changed registers swap cones).
 | `make signoff-steps` | the same steps on the build as it stands, redoing only the stages whose inputs changed |
 | `make eco1-signoff-steps` | ECO 1 on the block's routed database, its views, sign-off at `lnk_top_eco1` and its own checks |
 | `make eco1-bench` | the ECO bench's 12 entries and each ECO scenario alone, on the patched RTL |
+| `make eco1-bench-depth` | the lane slip at `EB_DEPTH` 20 and 11.9 ns of skew, on the patched RTL |
 
 Only a `SIGNOFF PASS` from `signoff run signoff/lnk_top.toml` and from
 `signoff run signoff/lnk_top_eco1.toml` counts as signed off. The project needs the installed `signoff` command, which is its
