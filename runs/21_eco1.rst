@@ -139,8 +139,7 @@ passed. Size, equivalence and gate simulation failed for a missing
 had left out. Written by ``flow/eco_netlist.py`` (93 cells added, 50 gates
 removed, 0 of 32,971 register inputs and ports differing from the patched
 synthesis), it gave size and equivalence a pass with ``--only`` in a folder
-of its own. Gate simulation on it was still running when this record was
-written.
+of its own, and gate simulation 24 of 24 (synthesized and routed netlists).
 
 The causes, read from the reports and the netlists:
 

@@ -153,7 +153,7 @@ figures.
 | --- | --- | --- | --- |
 | Sign-off | SIGNOFF PASS | **FAIL**: parasitics and electrical fail, power and drop not run (`signoff/pending`) | run 21 |
 | Equivalence with release 1.1's netlist and the ECO's cones (`files.synth`), size | proved, pass | pass | run 21 |
-| Netlist against the patched RTL (rtl) | pass | pass, 7 of 7 | run 21 |
+| Netlist against the patched RTL (rtl), gate simulation | pass | pass, 7 of 7 and 24 of 24 | run 21 |
 | Setup and hold slack, both modes, extracted | 0 | +8.0 ps (func, slow), +4.2 ps (fast) | run 21 |
 | Slew, capacitance, port buffers | Liberty's and the SDC's | 20 pins over the slew limit (worst 0.364 ns against 0.32 ns), 1 over capacitance, 8 lane reset ports unbuffered | run 21 |
 | Routing rules, DRC deck, LVS | clean | pass; deck on 64 of 320 windows | run 21 |
@@ -185,8 +185,8 @@ figures.
   later steps ran one by one, since `make` would have placed the ECO again
   (`runs/21_eco1.rst`, section 6). The patched netlist (`1_2_patched.v`)
   was written by its own command after the first sign-off run had found it
-  missing, and size and equivalence passed on it (gate simulation on it had not ended
-  when this was written).
+  missing, and size, equivalence and gate simulation (24 of 24) passed on
+  it.
 - A one-word slip on the earliest lane at the full tolerated skew
   overflows that lane once for some lane clock draws (STATUS 0x708 in
   `eco_lane_slip` at depth 12), because its extra word takes the spread
