@@ -946,7 +946,9 @@ cells are placed with every other cell locked. Each new flop is put on a leaf
 of the clock tree that the patched netlist gives it, an ungated leaf since the
 RTL has no gate for these registers, and on a scan chain next to a flop of its
 own clock, so that no lockup latch is needed and no chain ends on a
-synchronizer's first stage. Setup and hold are repaired in both modes on the
+synchronizer's first stage. New loads of a net that a cell of release 1.1
+drives are put behind a buffer of their own, because the frozen driver cannot
+be resized. Setup and hold are repaired in both modes on the
 new cells and the nets that they touch, and only the touched nets are routed
 again, with every other net's wires held. A held net whose wire lies closer
 than the spacing to a new cell, or in a routed net's markers, is routed

@@ -82,7 +82,11 @@ foreach register [dict get $patch registers] {
   if {![regexp {^DFF([HL])QNx\d+_ASAP7_75t_(\w+)$} $type -> edge vt]} {
     utl::error FLW 1002 "eco1: register [dict get $register name] is a $type, which has no scan twin here"
   }
-  set flop [odb::dbInst_create $block [::eco_master SDF${edge}x1_ASAP7_75t_$vt] [dict get $register name]]
+  # The database holds a bus bit's brackets escaped, as the Verilog reader
+  # gave them. Unescaped, the extracted parasitics of the new flop's pins are
+  # not found when read back (run 21).
+  set name [string map [list "\[" "\\\[" "\]" "\\\]"] [dict get $register name]]
+  set flop [odb::dbInst_create $block [::eco_master SDF${edge}x1_ASAP7_75t_$vt] $name]
   dict set new_registers [dict get $register key] $flop
   dict set registers [dict get $register key] $flop
   dict for {pin net} [dict get $register outputs] {
@@ -109,6 +113,19 @@ proc ::eco_source {reference} {
       set net [[$block findBTerm $value] getNet]
       if {$net eq "NULL"} {
         utl::error FLW 1004 "eco1: port $value has no net"
+      }
+      # The flow buffers every input port, and the logic hangs on the
+      # buffer's output
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+              return [$iterm getNet]
+            }
+          }
+        }
       }
       return $net
     }
@@ -138,11 +155,17 @@ proc ::eco_source {reference} {
 # ============================================================================
 
 set new_cells {}
+set frozen_net_loads [dict create]
 foreach cell [dict get $patch cells] {
   set inst [odb::dbInst_create $block [::eco_master [dict get $cell type]] eco1_[dict get $cell name]]
   lappend new_cells $inst
   dict for {pin reference} [dict get $cell pins] {
-    [$inst findITerm $pin] connect [::eco_source $reference]
+    set net [::eco_source $reference]
+    [$inst findITerm $pin] connect $net
+    set kind [lindex $reference 0]
+    if {$kind eq "existing" || ($kind eq "register" && ![dict exists $new_registers [dict get $reference register]])} {
+      dict lappend frozen_net_loads [$net getName] "[$inst getName]/$pin"
+    }
   }
 }
 
@@ -583,6 +606,21 @@ foreach net [$block getNets] {
     lappend frozen_nets $net
   }
 }
+
+# New loads on a net that a cell of release 1.1 drives go behind a buffer of
+# their own, since the frozen driver cannot be resized. In run 21 the cones'
+# loads took _077827_ over its capacitance limit and 20 pins over the slew
+# limit, which the placement's wire estimate reads low.
+# Without -buffer_name the buffer's naming crashed (run 21's trial).
+set load_buffers 0
+dict for {name pins} $frozen_net_loads {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $name] \
+    -load_pins [get_pins [lsort -unique $pins]] \
+    -buffer_name eco1_load_buffer_$load_buffers -net_name eco1_load_net_$load_buffers
+  utl::info FLW 1020 "eco1: [llength [lsort -unique $pins]] new loads of $name behind eco1_load_buffer_$load_buffers"
+  incr load_buffers
+}
+estimate_parasitics -placement
 
 repair_timing -setup -setup_margin 0 -verbose
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]

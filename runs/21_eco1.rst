@@ -191,3 +191,32 @@ parasitics there. None of them lies on a path that those checks time.
   ECO's stages.
 
 No part of run 21 is one ``make signoff`` from a clean checkout.
+
+7 The mends of the ECO script, on a trial placement
+===================================================
+
+After the sign-off, ``flow/eco1_apply.tcl`` was changed for the three
+causes of section 5: a new register's instance name gets its brackets
+escaped, a port reference is taken at the output of the port's input
+buffer, and the new loads of every net that a release 1.1 cell drives go
+behind a BUFx4 of their own, since the frozen driver cannot be resized. A
+design repair with the frozen cells held could not serve, because it
+stopped at the first frozen load (RSZ-3006), and ``insert_buffer`` without
+``-buffer_name`` crashed in the database's naming.
+
+The ECO placement ran again with these changes on run 21's build, in a
+variant of its own, and gave
+
+.. code-block:: text
+
+   [INFO FLW-1019] eco1: after repair, worst max slack into the changed registers 109.5 ps
+   [INFO FLW-1019] eco1: after repair, worst min slack into the changed registers 16.2 ps
+   [INFO FLW-1015] eco1: 403 cells added (fillers among them), 43 gates and 167 fillers removed, 211 nets to route
+
+with 41 load buffers. The database holds ``u_rx_align.flush_count\[0\]$_SDFFE_PN0P_``
+and no unescaped name, the net of ``rx_rst_n0`` has its input buffer as its
+only load, and ``signoff run --only frozen,goals`` on the trial's placed
+database passed the frozen comparison (6 of 6) against the committed table,
+which the trial rebuilt equal, and the three ECO goals. The trial was not
+routed, so the slew of ``_032243_`` after extraction, the parasitics and
+the rest of sign-off are not yet known.

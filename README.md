@@ -177,8 +177,16 @@ figures.
   it wires a port reference to the port's own net, ahead of the input
   buffer (the eight `rx_rst_nN` ports); and it repairs setup and hold but
   not slew and capacitance, where the cones load the release 1.1 net
-  `_032243_` with new gates. None is mended yet, and each mend needs the
-  ECO's placement, route and sign-off again. Release 1.2 is not declared.
+  `_032243_` with new gates. The script now escapes the brackets, takes a
+  port reference at its input buffer's output, and puts the new loads of
+  every net that a release 1.1 cell drives behind a buffer of their own (41
+  buffers). A trial of the ECO placement with these mends on run 21's build
+  found the new registers by their escaped names, the lane reset ports with
+  their input buffers as their only loads, the frozen comparison passing
+  against the committed table, and setup slack into the changed registers
+  at +109.5 ps (`runs/21_eco1.rst`, section 7). The mended ECO has not been
+  routed or signed off, so the pending rows stand. Release 1.2 is not
+  declared.
 - Run 21 is no single `make signoff`: the block was built at `22bccbd` and
   signed off at `dfd2691`, the ECO was placed at `61e72b1`, its route's
   third round was started again by hand after the fix of `dfd2691`, and its
