@@ -298,7 +298,8 @@ synthesis and `signoff run signoff/lnk_top_eco1.toml --only
 lock,design,bench`. On a clean clone of commit `dfd2691` with an empty home
 folder, `.ci/run` ended with 5 passed and 0 failed in 23 min 23 s, at the
 lowest priority beside run 21's ECO sign-off on the same machine. The commits
-after `dfd2691` change only documents, the run record and the pending list. The aim is 20
+after `dfd2691` change documents, the run record, the pending list and
+`flow/eco1_apply.tcl`, which no CI step runs. The aim is 20
 minutes. The ECO scripts' own cases run by hand on a build:
 `tests/cases/wire_compare_changed_net.sh` and
 `tests/cases/eco_netlist_swapped_sinks.sh` (the patched netlist refused when
