@@ -61,10 +61,12 @@ eco1-bench-depth: $(ECO1_SOURCE)/applied
 # Synthesis of the patched RTL
 # ============================================================================
 
-# The block's own synthesis settings, with the patched sources
-INPUTS_eco1_synth = $(INPUTS_eco1_source) constraints/lnk_top_func.sdc flow/config.mk flow/keep_registers.tcl
+# The block's own synthesis settings, with the patched sources. A bench
+# change alone leaves the netlist, and so the ECO's layout, as it is.
+INPUTS_eco1_synth = $(wildcard rtl/*.sv rtl/models/*.sv) eco/eco1/rtl.patch \
+                    constraints/lnk_top_func.sdc flow/config.mk flow/keep_registers.tcl
 
-$(ECO1_NETLIST): $(ECO1_SOURCE)/applied $(STAMPS)/eco1_synth.sum
+$(ECO1_NETLIST): $(STAMPS)/eco1_synth.sum | $(ECO1_SOURCE)/applied
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	  WORK_HOME=$(abspath $(ECO1_SYNTH)) DONT_USE_CELLS='$(DONT_USE_CELLS)' NUM_CORES=$(NUM_CORES) \
 	  VERILOG_FILES="$(abspath $(wildcard $(ECO1_SOURCE)/rtl/*.sv))" clean_synth synth
