@@ -25,16 +25,19 @@ routed database with sign-off's extracted parasitics. Each figure
 is marked with its run. The function, ports and registers are those of the
 Kamchatka-LNK Interface and the Kamchatka-LNK Link Layer Specification.
 
-Release 1.2 adds ECO 1 to release 1.1's routed database and is not yet
-declared. In run 20 its ECO database passed sign-off with 29 checks and
-every own check, with the same outline, pins, placement of every other cell
-and clock tree as release 1.1, 92 nets routed again and every other wire
-unchanged (Run 20: ECO 1 and the Router's Patches, among the flow run
-records); that run is not yet one ``make signoff`` from a clean checkout.
-Until release 1.2 is declared, the views of release 1.1 are the ones to
-integrate, with release 1.1's behaviour of the retry interval after a reset
-(section 8). The ECO's views were built and their six read-back sessions
-passed in run 20; they were not compared with release 1.1's.
+Release 1.2 adds one ECO to release 1.1's routed database: the retry
+interval follows ``CONFIG`` after a reset of either domain, a loss of lane
+alignment holds the lanes in reset for 8 core cycles, and the core loads no
+``CONFIG`` value while the ring node is in reset. It is not yet declared.
+In run 22 its ECO database passed sign-off and every own check, with the
+same outline, pins, placement of every other cell and clock tree as release
+1.1, 247 nets routed again and every other wire unchanged (Run 22: ECO 1
+with the Mends, Laid Out Again, among the flow run records); that run is not one ``make
+signoff`` from a clean checkout. Until release 1.2 is declared, the views
+of release 1.1 are the ones to integrate, with release 1.1's behaviour of
+the retry interval after a reset (section 8). The ECO's views were built and
+their six read-back sessions passed in run 22; they were not compared with
+release 1.1's.
 
 2 Outline and pins
 ==================

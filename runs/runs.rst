@@ -44,6 +44,7 @@ Run   Design                       Stage         WNS (ps)  TNS (ns)  Hold (ps) O
 20    run 19 clone, ECO 1 61599c7  sign-off      +8.2      0         +4.4      0         0      15,869
 21    clean clone 22bccbd, block   sign-off      +9.1      0         +4.4      0         0      15,867
 21    run 21, ECO 67900cc          sign-off      +8.0      0         +4.2      0         0      15,873
+22    run 21 build, ECO 3fdc21a    sign-off      +8.0      0         +4.4      0         0      15,877
 ===== ============================ ============= ========= ========= ========= ========= ====== ==========
 
 Run 06 tried the clock tree settings and the macro clock hook and was not
@@ -190,3 +191,11 @@ ring reset mend to ECO 1 (``runs/21_eco1.rst``). The ECO level failed
 sign-off on the parasitics of its new registers and on slew, capacitance and
 port buffering, and its route needed the fix of ``dfd2691``. Neither row
 comes from one clean ``make signoff``.
+
+Run 22 laid out the same ECO patch again on run 21's build with the ECO
+script of commit ``3fdc21a`` (``runs/22_eco1.rst``). Its sign-off at
+``d4e712e`` failed only on the four pending rows, which then matched
+nothing, and passed at ``f545819`` once they were removed. Its DRC count
+is the deck's on its 64 sampled windows. A clean clone started beside it
+as a release run lost its detailed route to the out-of-memory handler and
+was stopped, so the row comes from no clean ``make signoff``.

@@ -33,26 +33,37 @@ units. The bench's new runs `eco_lane_slip` (depth 12 and 20) and
 `eco_ring_clock_stopped` (five power-up states) fail on ECO 1 as first laid
 out and pass on the patch.
 
-**The ECO level with this patch is not signed off.** Run 21
-(`runs/21_eco1.rst`) laid it out on a release 1.1 database rebuilt on a new
-machine. Routing, the deck, LVS, equivalence, timing (setup +8.0 ps, hold
-+4.2 ps), the frozen comparison and the goals pass, and so does every own
-check, but sign-off fails on the parasitics of the three new `flush_count`
-registers, whose instance names the ECO writes with unescaped brackets, and
-on slew, capacitance and port buffering where the new gates load a release
-1.1 net and the lane reset ports. Power and drop did not run for the first
-cause. The four rows stand in `signoff/pending`. The ECO as first laid out
-(commit `61599c7`, run 20) gave SIGNOFF PASS at both levels; its scripts are
-those in the tree.
+**The ECO level with this patch passes sign-off on its own database.** Run
+22 (`runs/22_eco1.rst`) laid it out again on run 21's rebuilt release 1.1
+database with the ECO script of commit `3fdc21a`, which escapes the new
+registers' bracketed names, takes a port reference at its input buffer and
+puts new loads of nets that release 1.1 cells drive behind buffers of their
+own. At commit `f545819`, `signoff run signoff/lnk_top_eco1.toml` gave
+**SIGNOFF PASS** with 29 checks and then `--release` PASS with 30, and every
+own check passed on the same database. Setup is +8.0 ps and hold +4.4 ps,
+extracted, with no pin over the slew or capacitance limits, 114.3 mW and a
+static drop of 2.61%. Release 1.1's block on the same build gave SIGNOFF
+PASS with 29 checks under `--release`.
+
+Release 1.2 is not declared, because no single `make signoff` from a clean
+checkout has given SIGNOFF PASS at both levels. Run 22's attempt, on a clean
+clone beside the ECO's steps, lost its detailed route to the kernel's
+out-of-memory handler and was stopped. Such a run takes about 4 h 40 min on
+this machine and needs it alone.
 
 Release 1.1's block, rebuilt by `make gds` on a clean clone in run 21, gave
 the routed database of run 16 (the same router markers at every pass),
-SIGNOFF PASS with 28 checks and every own check at commit `dfd2691`.
+SIGNOFF PASS with 28 checks and every own check at commit `dfd2691`. Run 22
+rebuilt its ECO stage, whose route script had changed, to the same database
+byte for byte.
 
 Commit `61599c7` holds the router's patches of held nets in the ECO route,
 the last cause of ECO 1's routing and deck misses in runs 17 to 20
 (`runs/20_eco1.rst`). Commit `dfd2691` routes a round with gap obstructions
-to the end iteration instead of 12 passes, which failed run 21's third round.
+to the end iteration instead of 12 passes, which failed run 21's third
+round; with it run 22's route passed unattended. ECO 1 without the mends,
+whose patch the tree no longer holds, is laid out and signed off by the
+tree at commit `61599c7` (run 20).
 
 Release 1.1 is the design at commit `42f3048`: RTL frozen at `09085d5`, the
 flow last changed in `42f3048`. Its release run, run 16, is one `make
@@ -60,15 +71,17 @@ signoff` on a clean clone of that commit (`runs/16_release.rst`), which gave
 **SIGNOFF PASS** with 27 checks passed and every own check passed, and
 `signoff run signoff/lnk_top.toml --release` then gave **SIGNOFF PASS**
 with 28 checks. The block's figures below come from run 16 and were
-repeated by runs 17 and 20; the ECO level's come from run 20.
+repeated by runs 17, 20, 21 and 22; the ECO level's come from run 22.
 
-For the block's users, ECO 1 as first laid out changes the retry interval
-after a reset of one domain (interface, section 5.4): a core reset alone
-takes the written value before the link sends its first Init, a ring reset
-alone or both resets give 64 units within the delay of a `CONFIG` write, and
-`ring_clk` must run when a core reset ends with the ring node out of reset.
-In run 21 the patch adds 85 logic cells and 8 registers and removes 43 gates,
-with every other cell in place, and routed 213 nets again, 12 of them held
+For the block's users, the ECO changes the retry interval after a reset of
+one domain (interface, section 5.4): a core reset alone takes the written
+value before the link sends its first Init, a ring reset alone or both
+resets give 64 units within the delay of a `CONFIG` write, a ring node held
+in reset leaves 64 units whether `ring_clk` runs or not, and `ring_clk` must
+run when a core reset ends with the ring node out of reset. A loss of lane
+alignment holds the lanes in reset for 8 core cycles. In run 22 the patch
+adds 85 logic cells, 8 registers and 41 load buffers and removes 43 gates,
+with every other cell in place, and routed 247 nets again, 13 of them held
 nets released from the router's markers. Every other wire, patches included,
 and all 414 clock rules stayed as they were.
 
@@ -92,13 +105,13 @@ ECO stage swaps a clock gate whose enable misses setup to its SLVT flavour
 | Data slew | closed: the resizer bounds every net to 64 loads; worst 0.268 ns against 0.32 ns (run 16) |
 | Detailed route | closed: 28,063 markers after the first pass, none after the seventh, 1 h 1 min on 14 threads (run 16) |
 | ECO stage | Vt swaps applied to the routed database as read, every wire kept (runs 13c, 15, 16b); runs 16 and 17 met timing at the stage and kept the routed database; since `d94c6dc` the stage routes only the touched nets with every other net held, which ECO 1 exercised (runs 17, 17b) and the block's own stage has not |
-| ECO patch, bench, coverage, mutants | pass: `--only lock,design,bench,coverage,mutants` at `lnk_top_eco1`, commit `61e72b1` (lines 99.3%, branches 99.0%, mutants 27 of 30 and 19 of 20); `make eco1-bench` 30 of 30 and `make eco1-bench-depth` 1 of 1 (run 21) |
-| ECO on the routed database | open: run 21 (`runs/21_eco1.rst`), SIGNOFF FAIL on parasitics and electrical, power and drop not run, every own check passed; 93 cells added, 43 removed, 256 nets routed again (goals 675, 497, 377), no untouched wire or patch changed, 414 of 414 clock rules kept. ECO 1 alone gave SIGNOFF PASS in run 20 |
+| ECO patch, bench, coverage, mutants | pass: run 22 sign-off at `f545819` (lines 99.3%, branches 99.0%, mutants 28 of 30 and 19 of 20); `make eco1-bench` 30 of 30 and `make eco1-bench-depth` 1 of 1 |
+| ECO on the routed database | closed on its own database: run 22 (`runs/22_eco1.rst`), SIGNOFF PASS and every own check; 134 cells added, 43 removed, 290 nets routed again (goals 675, 497, 377), no untouched wire or patch changed, 414 of 414 clock rules kept |
 | Fill, GDS, hand-off views and their read-back | closed: built by run 16, all six read-back sessions pass |
 | Integration notes | `doc/integration.rst`, figures of runs 11 and 16 |
-| Full sign-off run in both modes | block closed: runs 16, 17, 20 and 21, SIGNOFF PASS, and `--release` PASS in runs 16 and 20; ECO level open (run 21), ECO 1 alone SIGNOFF PASS in run 20 |
+| Full sign-off run in both modes | block closed: runs 16, 17, 20, 21 and 22, SIGNOFF PASS, and `--release` PASS in runs 16, 20 and 22; ECO level: run 22, SIGNOFF PASS and `--release` PASS; no single clean `make signoff` at both levels yet |
 | Release 1.1 | commit `42f3048`, run 16 (`runs/16_release.rst`) |
-| Release 1.2 | not declared: the ECO level with the patch of `67900cc` is not signed off (run 21); ECO 1 alone passed at both levels in run 20, not from one clean `make signoff` |
+| Release 1.2 | not declared: no clean `make signoff` has passed at both levels; run 22's attempt lost its route to the out-of-memory handler |
 
 ## Targets and results
 
@@ -142,59 +155,42 @@ buffers from the tree stage and 83 from global routing, against 11,760 um2, 63.2
 about 8,500 hold buffers in run 10.
 
 The ECO level `lnk_top_eco1` is held to the same limits and to its own
-goals. Its figures below come from run 21: the patch of commit `67900cc`
-laid out on release 1.1's rebuilt database, `signoff run
-signoff/lnk_top_eco1.toml` at commit `dfd2691`, and the own checks on its
-database with sign-off's extracted parasitics. `runs/signoff.csv` keeps run
-20's ECO figures, because run 21's sign-off failed and lacked the power
-figures.
+goals. Its figures below come from run 22: the patch of commit `67900cc`
+laid out on release 1.1's rebuilt database with the ECO script of commit
+`3fdc21a`, `signoff run signoff/lnk_top_eco1.toml --record` at commit
+`f545819`, and the own checks on its database with sign-off's extracted
+parasitics.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | **FAIL**: parasitics and electrical fail, power and drop not run (`signoff/pending`) | run 21 |
-| Equivalence with release 1.1's netlist and the ECO's cones (`files.synth`), size | proved, pass | pass | run 21 |
-| Netlist against the patched RTL (rtl), gate simulation | pass | pass, 7 of 7 and 24 of 24 | run 21 |
-| Setup and hold slack, both modes, extracted | 0 | +8.0 ps (func, slow), +4.2 ps (fast) | run 21 |
-| Slew, capacitance, port buffers | Liberty's and the SDC's | 20 pins over the slew limit (worst 0.364 ns against 0.32 ns), 1 over capacitance, 8 lane reset ports unbuffered | run 21 |
-| Routing rules, DRC deck, LVS | clean | pass; deck on 64 of 320 windows | run 21 |
-| Frozen: pins, pin order, outline, placement, clock tree | unchanged but the listed cells | pass | run 21 |
-| Cells added, cells removed, nets routed again | 675, 497, 377 | 93, 43, 256 | run 21 |
-| Untouched nets with changed wires or patches, clock rules kept | 0, 414 of 414 | 0, 414 of 414 | `scripts/wire_compare.py`, run 21 |
-| Scan shift, floorplan check, four-state | every chain, 8 of 8, every output | 16 of 16, 8 of 8, 15 of 15 | run 21 |
-| ECO bench, depth 20 slip | every run | 30 of 30, 1 of 1 | `make eco1-bench`, `make eco1-bench-depth`, run 21 |
-| Receive and transmit latency, ECO bench | 8 and 10 cycles without contention | 8 over 1,438 uncontended headers, and 8 | `make check-latency`, run 21 |
-| SLVT share | at most 32% | 15.8% | run 21 |
-| Clocks, Gray pointer buses, PHY receive | as the block | `core_clk` 331.5 ps and 71.2 ps at the slow corner; clock reports, Gray buses and PHY receive pass at both corners | run 21 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks; `--release` PASS, 30 checks | run 22 |
+| Equivalence with release 1.1's netlist and the ECO's cones (`files.synth`), size | proved, pass | pass | run 22 |
+| Netlist against the patched RTL (rtl), gate simulation | pass | pass, 7 of 7 and 24 of 24 | run 22 |
+| Mutants caught, all and control | 85% and 70% | 93.3% and 95.0% (28 of 30, 19 of 20) | run 22 |
+| Setup and hold slack, both modes, extracted | 0 | +8.0 ps (func, slow), +4.4 ps (fast) | run 22 |
+| Slew, capacitance, port buffers | Liberty's and the SDC's | 0 pins over; worst 0.273 ns (slow) against 0.32 ns, 20.25 fF against 23.04 fF; every port buffered | run 22 |
+| Parasitics, power, static drop | every net, none, 3% per rail | 0 partial nets; 114.3 mW; 2.61% VDD, 2.49% VSS | run 22 |
+| Routing rules, DRC deck, LVS | clean | pass; deck on 64 of 320 windows | run 22 |
+| Frozen: pins, pin order, outline, placement, clock tree | unchanged but the listed cells | pass | run 22 |
+| Cells added, cells removed, nets routed again | 675, 497, 377 | 134, 43, 290 | run 22 |
+| Untouched nets with changed wires or patches, clock rules kept | 0, 414 of 414 | 0, 414 of 414 | `scripts/wire_compare.py`, run 22 |
+| Scan shift, floorplan check, four-state | every chain, 8 of 8, every output | 16 of 16, 8 of 8, 15 of 15 | run 22 |
+| ECO bench, depth 20 slip | every run | 30 of 30, 1 of 1 | `make eco1-bench`, `make eco1-bench-depth`, run 22 at `f545819` |
+| Receive and transmit latency, ECO bench | 8 and 10 cycles without contention | 8 over 1,438 uncontended headers, and 8 | `make check-latency`, run 22 |
+| SLVT share | at most 32% | 15.8% | run 22 |
+| Clocks, Gray pointer buses, PHY receive | as the block | `core_clk` 331.5 ps and 71.3 ps at the slow corner; clock reports, Gray buses and PHY receive pass at both corners | run 22 |
 
 ## Open items
 
-- The ECO level with the patch of `67900cc` is not signed off (run 21,
-  `runs/21_eco1.rst`, section 5). The ECO script (`flow/eco1_apply.tcl`)
-  has three faults that ECO 1 alone did not meet: it names a new register's
-  instance with its brackets unescaped, unlike the rest of the database,
-  so the extracted parasitics of the three `flush_count` registers do not
-  fit the layout (parasitics, and power and drop, which then do not run);
-  it wires a port reference to the port's own net, ahead of the input
-  buffer (the eight `rx_rst_nN` ports); and it repairs setup and hold but
-  not slew and capacitance, where the cones load the release 1.1 net
-  `_032243_` with new gates. The script now escapes the brackets, takes a
-  port reference at its input buffer's output, and puts the new loads of
-  every net that a release 1.1 cell drives behind a buffer of their own (41
-  buffers). A trial of the ECO placement with these mends on run 21's build
-  found the new registers by their escaped names, the lane reset ports with
-  their input buffers as their only loads, the frozen comparison passing
-  against the committed table, and setup slack into the changed registers
-  at +109.5 ps (`runs/21_eco1.rst`, section 7). The mended ECO has not been
-  routed or signed off, so the pending rows stand. Release 1.2 is not
-  declared.
-- Run 21 is no single `make signoff`: the block was built at `22bccbd` and
-  signed off at `dfd2691`, the ECO was placed at `61e72b1`, its route's
-  third round was started again by hand after the fix of `dfd2691`, and its
-  later steps ran one by one, since `make` would have placed the ECO again
-  (`runs/21_eco1.rst`, section 6). The patched netlist (`1_2_patched.v`)
-  was written by its own command after the first sign-off run had found it
-  missing, and size, equivalence and gate simulation (24 of 24) passed on
-  it.
+- Release 1.2 is not declared: no single `make signoff` from a clean
+  checkout has yet passed at both levels. Run 22's ECO level ran as
+  `make eco1-signoff-steps` at `d4e712e` on run 21's build, whose block was
+  built at `22bccbd` and signed off at `dfd2691`. Its sign-off failed only
+  on the four pending rows, which then matched nothing, so the rows were
+  removed and the sign-off ran again at `f545819` on the same database,
+  with the bench of `bc59627` (`runs/22_eco1.rst`, sections 5 to 7). The
+  scan shift and the own checks ran by their own commands after the steps'
+  make was stopped with the clean clone's run.
 - A one-word slip on the earliest lane at the full tolerated skew
   overflows that lane once for some lane clock draws (STATUS 0x708 in
   `eco_lane_slip` at depth 12), because its extra word takes the spread
@@ -203,9 +199,6 @@ figures.
   with no further overflow. `eco_lane_slip` allows exactly that lane to
   overflow, so the requirement as filed, no overflow on any lane, is not
   met in that case.
-- The mutant draw of run 21's patch has a survivor that holds the core
-  reset's test-mode bypass high; no bench run drives `test_mode`, and no
-  test for it has been written.
 - The four-state check runs with the ring node reset and `ring_clk`
   running; the ring node held in reset with `ring_clk` stopped is tested
   only by the bench (`eco_ring_clock_stopped`, five power-up states).
@@ -279,7 +272,12 @@ figures.
   the ECO design the one survivor overstates the replay read count by one
   while the read pipeline is empty, which happens during a replay only with
   three halves held, where both counts pass the replay's tests, so no choice
-  of flit changes; the proof did not finish in the tool's time.
+  of flit changes; the proof did not finish in the tool's time. The ECO
+  draw's survivor on the core reset's test-mode bypass is caught since
+  `bc59627` by the `ring` run, which asserts `core_rst_n` with `test_mode`
+  high. The gearbox mutant of the same draw was set aside by sign-off's
+  analysis at `61e72b1`, survived run 22's first sign-off and was proved
+  equivalent in its second, because that analysis is bounded in time.
 - The own four-state check runs on the synthesized netlist, because Icarus
   cannot read the packed array parameters of the CRC units.
 - The macros are modelled by the kit's fakeram views with typical timing
@@ -295,11 +293,10 @@ and the case `tests/cases/icg_scan_enable_held.sh`, with `signoff run
 signoff/lnk_top.toml --only lock,design,bench,coverage,mutants` beside them
 on 6 threads in a folder of its own, followed there by the ECO level's patched
 synthesis and `signoff run signoff/lnk_top_eco1.toml --only
-lock,design,bench`. On a clean clone of commit `dfd2691` with an empty home
-folder, `.ci/run` ended with 5 passed and 0 failed in 23 min 23 s, at the
-lowest priority beside run 21's ECO sign-off on the same machine. The commits
-after `dfd2691` change documents, the run record, the pending list and
-`flow/eco1_apply.tcl`, which no CI step runs. The aim is 20
+lock,design,bench`. On a clean clone of commit `f545819` with an empty home
+folder, `.ci/run` ended with 5 passed and 0 failed in 13 min 47 s, at a
+lowered priority beside run 22's steps on the same machine. The commits
+after `f545819` change documents, run records and `runs/signoff.csv` only. The aim is 20
 minutes. The ECO scripts' own cases run by hand on a build:
 `tests/cases/wire_compare_changed_net.sh` and
 `tests/cases/eco_netlist_swapped_sinks.sh` (the patched netlist refused when
