@@ -1030,3 +1030,8 @@ that follow it on the database. The allowances are derived below.
   whose wires lie near a new cell or in a routed net's markers. Run 20 routed
   18 such nets again beside 38 new logic cells (Run 20: ECO 1 and the
   Router's Patches). The goal is 377.
+
+The goals were set before the ECO script gave the new loads of nets that
+release 1.1 cells drive their own buffers (section 14.2). Those 41 buffers
+and their nets fall within the allowance for hold buffers, which the patch
+did not need.
