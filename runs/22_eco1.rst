@@ -116,7 +116,7 @@ bench of ``d4e712e``. The four pending rows were removed in commit
 
 The floorplan check passed 8 of 8 on the ECO database. The scan shift
 simulation and ``make -k checks`` at the ECO level were stopped with the
-steps' make (section 7) and ran again on their own with the same commands
+steps' make (section 8) and ran again on their own with the same commands
 at the same commit. Both passed: 16 of 16 chains shifted 128 bits through
 943 to 949 flops, four-state 15 of 15 outputs known, receive latency 8
 cycles over 1,438 uncontended headers (limit 8) and transmit 8 (limit 10),
@@ -161,7 +161,25 @@ PASS lnk_top_eco1: 30 passed``. ``runs/signoff.csv`` takes the ECO level's figur
 first run; the block's rows stay those of run 21, which the release run
 compared equal.
 
-7 What ran where
+7 The ECO steps again in one make
+=================================
+
+``make eco1-signoff-steps`` then ran on the same build at ``f545819`` in
+95 min, with every step passing (``0 failed``). The ECO's synthesis ran
+again once, since its list of inputs had changed, and gave the same netlist.
+The placed and routed databases came out byte for byte equal to those of
+sections 3 and 4, the route with the same markers at every pass. Sign-off
+gave
+
+.. code-block:: text
+
+   SIGNOFF PASS lnk_top_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with the figures of section 6. Mutants were 27 of 30 and 19 of 20 this
+time: the gearbox mutant survived again. The floorplan check, the scan
+shift through 16 chains and every own check passed.
+
+8 What ran where
 ================
 
 - ``make eco1-signoff-steps`` at ``d4e712e`` on run 21's build folder,
@@ -177,5 +195,7 @@ compared equal.
   ``d4e712e``, by the commands that ``eco1-signoff-steps`` lists.
 - ``make eco1-source``, ``make eco1-bench``, ``make eco1-bench-depth`` and
   the sign-off runs of section 6 at ``f545819`` on the same build.
+- ``make eco1-signoff-steps`` at ``f545819`` on the same build (section 7).
 
-No part of run 22 is one ``make signoff`` from a clean checkout.
+The block's level was built at ``22bccbd`` in run 21, so no part of run 22
+is one ``make signoff`` from a clean checkout.

@@ -40,7 +40,9 @@ registers' bracketed names, takes a port reference at its input buffer and
 puts new loads of nets that release 1.1 cells drive behind buffers of their
 own. At commit `f545819`, `signoff run signoff/lnk_top_eco1.toml` gave
 **SIGNOFF PASS** with 29 checks and then `--release` PASS with 30, and every
-own check passed on the same database. Setup is +8.0 ps and hold +4.4 ps,
+own check passed on the same database. One `make eco1-signoff-steps` at that
+commit repeated the ECO from its synthesis to the same databases, byte for
+byte, and passed every step. Setup is +8.0 ps and hold +4.4 ps,
 extracted, with no pin over the slew or capacitance limits, 114.3 mW and a
 static drop of 2.61%. Release 1.1's block on the same build gave SIGNOFF
 PASS with 29 checks under `--release`.
@@ -188,9 +190,9 @@ parasitics.
   built at `22bccbd` and signed off at `dfd2691`. Its sign-off failed only
   on the four pending rows, which then matched nothing, so the rows were
   removed and the sign-off ran again at `f545819` on the same database,
-  with the bench of `bc59627` (`runs/22_eco1.rst`, sections 5 to 7). The
-  scan shift and the own checks ran by their own commands after the steps'
-  make was stopped with the clean clone's run.
+  with the bench of `bc59627`. `make eco1-signoff-steps` at `f545819` on
+  the same build then passed every step and gave the same databases byte
+  for byte (`runs/22_eco1.rst`, sections 5 to 8).
 - A one-word slip on the earliest lane at the full tolerated skew
   overflows that lane once for some lane clock draws (STATUS 0x708 in
   `eco_lane_slip` at depth 12), because its extra word takes the spread
@@ -276,8 +278,10 @@ parasitics.
   draw's survivor on the core reset's test-mode bypass is caught since
   `bc59627` by the `ring` run, which asserts `core_rst_n` with `test_mode`
   high. The gearbox mutant of the same draw was set aside by sign-off's
-  analysis at `61e72b1`, survived run 22's first sign-off and was proved
-  equivalent in its second, because that analysis is bounded in time.
+  analysis at `61e72b1`, survived run 22's first and third sign-off runs
+  and was proved equivalent in its second, because that analysis is bounded
+  in time. The figure of 28 of 30 is the second run's; the others gave 26
+  and 27 of 30, all above the bar.
 - The own four-state check runs on the synthesized netlist, because Icarus
   cannot read the packed array parameters of the CRC units.
 - The macros are modelled by the kit's fakeram views with typical timing
