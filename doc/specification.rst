@@ -336,8 +336,9 @@ On entering a retry wait the receiver has its transmitter send a retry request
 carrying the expected sequence number, and repeats it until a replay start
 arrives. The retry interval is set in ``CONFIG`` in units of 4 core cycles (64
 by default, at least 16, section 9). It counts from the sending of each request,
-and the next request waits for a flit slot, so repeated requests are
-4 × interval + 2 or 3 core cycles apart (258 or 259 at the default).
+so repeated requests are 4 × interval + 2 to 6 core cycles apart (258 to 262
+at the default), since each request waits for a flit slot and the slot for
+any stall of the transmit pipeline (section 7).
 
 A retry request, replay start or Init is acted on whenever its CRC is good, in
 any receive state. This rule keeps a lost retry request, or two errors crossing

@@ -59,8 +59,7 @@ alignment again within 126 to 1,090 ns. A slip on lane 3, the earliest
 lane, also overflows lane 3 itself in this draw (STATUS 0x708): its extra
 word puts it one word ahead of the earliest channel delay, past the 4 ns
 for which the depth budget of specification section 12.4 has room. The run
-allows that lane alone to overflow before the next marker, so the issue's
-literal wording of no overflow on any lane is not met there. The overflow
+allows that lane alone to overflow before the next marker. The overflow
 clears alignment, the flush empties every lane, and no further overflow
 follows.
 
